@@ -1,0 +1,80 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, from the requirements and the plan alone. Each
+finding below was shown with a concrete failing case, and the plan was corrected before design work. The
+last column names the bench run (``+test=NAME``) or the flow run that covers it. The runs are listed in
+:doc:`verification` and the flow runs in ``runs/``.
+
+First review
+------------
+
+===== ======== ============================================ ============================================= ==========================
+Case  Severity Failing case                                 Fix                                           Covered by
+===== ======== ============================================ ============================================= ==========================
+R1    serious  A core reset shorter than two ``hclk``       The ``hclk`` side keeps its own view of the   ``reset_core``,
+               periods is missed, the core leaves reset     core reset, a pending transfer ends with      ``reset_ahb``
+               with the request raised and ``hreadyout``    ERROR, only the flags are reset, and a core
+               stays low. A reset edge on the held fields   leaving reset with a request raised answers
+               can write a register that was never          it as aborted.
+               addressed.
+R2    serious  After an odd number of frame-done events a   While the core-reset view is asserted and for ``reset_core``,
+               core reset returns the toggle to 0 and       two cycles after either reset, the receiver   ``reset_ahb``
+               raises frame-done and ``irq``. An            loads its reference from the synchronizer
+               ``hresetn`` pulse does the same.             and raises no event.
+R3    serious  The last three grid rows of frame N are      The statistics unit keeps the previous        ``commits``
+               computed in frame N+1, so a commit at that   frame's settings and bank until its flush is
+               start of frame gave them frame N+1's         done, and only then releases the bank and
+               settings and bank.                           reports the commit.
+R4    serious  With 96 lines or fewer every grid row is     Frames have at least 97 lines, a smaller      ``sizes``
+               written after the frame ends, and the next   size sets the frame error and never sets
+               frame reads row 0 before it is written.      coefficient-valid, and edge rows are
+                                                            selected rather than weighted by zero.
+R5    serious  Functional accesses meet the change of       ``bist_en`` passes three registers, with no   ``bist``, the SRAM
+               ``A_BIST_EN``, and the next frame set        access on either side of the change, and      wrapper's assertion
+               coefficient-valid from BIST patterns.        BIST clears the zone table's committed state.
+R6    serious  About 617 nets had to leave the statistics   The channel SRAMs' BIST read data is          global route of the
+               channel through one 110 um mouth.            selected in the channel, and a 40 um street   first floorplan
+                                                            opens the channel to the middle band.
+R7    serious  The shadow and active matrix tables were a   Both copies sit at stage 5 in the apply unit, placement of the first
+               millimetre apart, with about 1,000 copy      and only the register write bus crosses the   floorplan
+               wires across the block.                      block.
+R8    minor    At the top clamp the second matrix index     The second index saturates at                 ``clamp``
+               addressed a matrix that does not exist.      ``NUM_MATRICES - 1``.
+R9    minor    A partial last block column was normalized   Partial columns and rows are normalized by    ``sizes``
+               as a full block.                             their true pixel count.
+R10   minor    An eps of 0 on a flat window divided 0 by 0. A zero denominator gives a slope of 0.        ``flat``
+R11   minor    With 0.5 ns of SRAM clock offset, data hold  The offset is about 0.7 ns at slow, and the   clock tree run, SRAM
+               at slow missed by 0.17 ns, and the control   control pins are budgeted with their          pin timing at both
+               pins' setup is positive.                     positive setup.                               corners
+===== ======== ============================================ ============================================= ==========================
+
+Second review
+-------------
+
+===== ======== ============================================ ============================================= ==========================
+Case  Severity Failing case                                 Fix                                           Covered by
+===== ======== ============================================ ============================================= ==========================
+S1    serious  A commit set during the flush was taken by   The commit is sampled once, at start of       ``commits``
+               the statistics unit at the end of the        frame, for every unit, and shadow writes get
+               flush but by the apply unit only at the next ERROR while it is pending.
+               start of frame, and with vertical blanking
+               the commit was reported early while the
+               shadow matrices could still change.
+S2    serious  After ``hresetn`` alone the core could       After ``hresetn`` the ``hclk`` side makes one ``reset_ahb``
+               finish the cut-off zone table write with the empty handshake before it serves a transfer,
+               next transfer's fields and answer it OKAY,   and the core copies the held fields when it
+               so the new write was lost.                   accepts a request.
+S3    serious  ``rst_n`` asserted the core-reset view       ``rst_n`` sets a capture flag, which reaches  ``reset_core``, the
+               asynchronously inside the ``hclk`` logic, so the ``hclk`` logic only through a two-stage  crossings check
+               its registers could take it in different     synchronizer.
+               cycles and hang the bus.
+S4    serious  Frames that end early have no flush, so a    A start of frame after an incomplete frame    ``errors``
+               commit that corrects the frame size was      discards its statistics and takes the
+               never taken.                                 pending commit at once.
+S5    serious  A narrow last block column ends one cycle    The statistics unit reads a completed block   ``sizes``
+               after the previous column, so the statistics row from the block-sum SRAM during the next
+               unit and the block-sum SRAM saw two          block row, and the luma unit pipelines its
+               accesses in one cycle and lost a sum.        read-modify-write so that columns ending in
+                                                            consecutive cycles never meet.
+===== ======== ============================================ ============================================= ==========================
