@@ -26,10 +26,11 @@ R3    serious  The last three grid rows of frame N are      The statistics unit 
                computed in frame N+1, so a commit at that   frame's settings and bank until its flush is
                start of frame gave them frame N+1's         done, and only then releases the bank and
                settings and bank.                           reports the commit.
-R4    serious  With 96 lines or fewer every grid row is     Frames have at least 97 lines, a smaller      ``sizes``
-               written after the frame ends, and the next   size sets the frame error and never sets
-               frame reads row 0 before it is written.      coefficient-valid, and edge rows are
-                                                            selected rather than weighted by zero.
+R4    serious  With 96 lines or fewer every grid row is     Frames have at least 97 lines (raised to 104  ``sizes``
+               written after the frame ends, and the next   by S6), a smaller size sets the frame error
+               frame reads row 0 before it is written.      and never sets coefficient-valid, and edge
+                                                            rows are selected rather than weighted by
+                                                            zero.
 R5    serious  Functional accesses meet the change of       ``bist_en`` passes three registers, with no   ``bist``, the SRAM
                ``A_BIST_EN``, and the next frame set        access on either side of the change, and      wrapper's assertion
                coefficient-valid from BIST patterns.        BIST clears the zone table's committed state.
@@ -77,4 +78,19 @@ S5    serious  A narrow last block column ends one cycle    The statistics unit 
                unit and the block-sum SRAM saw two          block row, and the luma unit pipelines its
                accesses in one cycle and lost a sum.        read-modify-write so that columns ending in
                                                             consecutive cycles never meet.
+===== ======== ============================================ ============================================= ==========================
+
+Found in verification
+---------------------
+
+The first bench runs on the RTL showed a fault of the plan itself, and the plan was corrected as below.
+
+===== ======== ============================================ ============================================= ==========================
+Case  Severity Failing case                                 Fix                                           Covered by
+===== ======== ============================================ ============================================= ==========================
+S6    serious  With 97 lines, grid row 0 is written by the  Frames have at least 104 lines, so the last   ``sizes``, and every
+               pass after block row 2, which ends at line   block row of a four-row grid has 8 lines and  case that streams
+               95, but the fetch reads it for the next      the pass ends before the last line begins.    frames of 104 lines
+               frame's first line during line 96. The next  A frame of 103 lines sets the frame error.    back to back
+               frame's first lines took the older row 0.
 ===== ======== ============================================ ============================================= ==========================

@@ -33,7 +33,7 @@ The parameter ``NUM_MATRICES`` sets the number of calibrated matrices (4 to 12).
 Frame geometry
 --------------
 
-A frame is W pixels by H lines, with 64 <= W <= 1920 and 97 <= H <= 1080, taken from ``FRAME_SIZE``.
+A frame is W pixels by H lines, with 64 <= W <= 1920 and 104 <= H <= 1080, taken from ``FRAME_SIZE``.
 Blocks are 32x32 pixels. The grid has one point per block, GW = ceil(W/32) columns and GH = ceil(H/32) rows.
 The last block column is LW = W - 32(GW - 1) pixels wide and the last block row LH = H - 32(GH - 1) lines
 tall. Block (r, c) is w(c) pixels wide, 32 except LW for c = GW - 1, and h(r) lines tall, 32 except LH for
@@ -234,8 +234,14 @@ it ends.
 
 Grid row g of frame N is written only after block row g + 2 has ended, when the apply unit of frame N is
 already at line 32 g + 96 and reads rows g + 2 and below. The coefficient grid is therefore updated in place,
-and frame N + 1 reads frame N's coefficients. At least 97 lines give four grid rows, so that every row that
-the next frame reads is written before it is needed.
+and frame N + 1 reads frame N's coefficients.
+
+The next frame reads grid row 0 from its first line, and the fetch prepares that line during the last line
+of the previous frame. Row 0 is written by the pass that follows block row 2, so with four grid rows that pass
+must end within the last block row, before its last line begins. The pass takes about 100 cycles a grid
+column, or about three lines, so the last block row of a frame with four grid rows needs at least 8 lines.
+Frames therefore have at least 104 lines, and a frame that the next one reads has at least four grid rows,
+so every row is written before it is needed.
 
 Memories
 --------
@@ -301,8 +307,11 @@ The register bridge
 
 Each register access crosses to ``clk`` through a four-phase request and acknowledge handshake, with the
 address, write data and read data held stable while the other side samples them. The core copies the held
-fields when it accepts a request. Only the request and acknowledge flags are reset, each by its own side's
-reset, so that no reset edge can change a field while the other side samples it.
+fields when it accepts a request. Each request carries a sequence bit that the core returns with its reply,
+and the ``hclk`` side takes a reply only with the bit of its current request, so that an acknowledge left
+over from an access cut off by either reset never answers the next one. Only the request and acknowledge
+flags are reset, each by its own side's reset, so that no reset edge can change a field while the other side
+samples it.
 
 The ``hclk`` side keeps its own view of the core reset. ``rst_n`` sets a capture flag asynchronously, and
 the flag reaches the AHB logic only through a two-stage ``hclk`` synchronizer, so no ``hclk`` register sees
@@ -310,17 +319,19 @@ the asynchronous edge. The flag is cleared once the synchronized view is asserte
 reset has passed its own two-stage ``hclk`` synchronizer. A pending transfer ends with ERROR when the view
 asserts. A core that leaves reset with a request raised answers it as aborted and performs nothing.
 
-After ``hresetn`` the ``hclk`` side cannot tell whether the core is still working on an access that the
-reset cut off. It therefore starts with one empty handshake, which performs nothing, before it serves any
-transfer. A transfer that arrives meanwhile is held with ``hreadyout`` low.
+After ``hresetn``, and after the core-reset view is released, the ``hclk`` side cannot tell whether the
+core is still working on an access that the reset cut off. It therefore starts with one empty handshake,
+which performs nothing, before it serves any transfer. A transfer that arrives meanwhile is held with
+``hreadyout`` low. The core answers the first request after its own reset as aborted.
 
 Events
 ~~~~~~
 
 Frame-done, frame-error and commit-taken are toggled on ``clk`` and carried to ``hclk`` by two-stage
-synchronizers into sticky status bits. While the core-reset view is asserted, and for two cycles after
-either reset ends, the receiver loads its reference from the synchronizer output and raises no event, so
-that a reset of either side never raises a false event.
+synchronizers into sticky status bits. While the core-reset view is asserted, and for four ``hclk`` cycles
+after either reset ends, the receiver loads its reference from the synchronizer output and raises no event,
+so that a reset of either side never raises a false event. Two cycles are not enough after ``hresetn``,
+because the synchronizer itself restarts from its reset value.
 
 Test
 ----

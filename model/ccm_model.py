@@ -58,7 +58,7 @@ def grid_size(width, height):
 
 
 def size_in_range(width, height):
-    return 64 <= width <= 1920 and 97 <= height <= 1080
+    return 64 <= width <= 1920 and 104 <= height <= 1080
 
 
 def block_means(y_luma, x, y, width, height):

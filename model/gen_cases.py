@@ -302,7 +302,7 @@ def plain(image, width, height, **options):
 def case_workload():
     case = Case("workload", 11)
     rng = np.random.default_rng(case.seed)
-    width, height = 128, 97
+    width, height = 128, 104
     matrices, later = matrix_set(rng), matrix_set(rng)
     table, second = zone_table(rng), zone_table(rng)
     for frame in range(4):
@@ -324,7 +324,7 @@ def case_workload():
 def case_commits():
     case = Case("commits", 12)
     rng = np.random.default_rng(case.seed)
-    width, height = 128, 97
+    width, height = 128, 104
     matrices = matrix_set(rng)
     for frame in range(5):
         case.frames.append(plain(scene(width, height, frame, 201), width, height,
@@ -351,8 +351,8 @@ def case_commits():
 def case_sizes():
     case = Case("sizes", 13)
     rng = np.random.default_rng(case.seed)
-    plan = [(64, 97)] * 3 + [(65, 97)] * 2 + [(72, 129)] * 2 + [(100, 161)] * 2 + \
-        [(64, 96)] + [(64, 97)] * 2
+    plan = [(64, 104)] * 3 + [(65, 104)] * 2 + [(72, 129)] * 2 + [(100, 161)] * 2 + \
+        [(64, 103)] + [(64, 104)] * 2
     previous = None
     for frame, (width, height) in enumerate(plan):
         gap = 32 if previous not in (None, (width, height)) else 0
@@ -370,7 +370,7 @@ def case_sizes():
         return [write(cm.FRAME_SIZE, width | (height << 16)), write(cm.ZONE_STEP, grid_step(width, height))]
 
     case.ops += zone_writes(first) + matrix_writes(matrices)
-    case.ops += settings_writes(64, 97, 700, grid_step(64, 97), 0x200) + commit(0)
+    case.ops += settings_writes(64, 104, 700, grid_step(64, 104), 0x200) + commit(0)
     case.ops += [status_read(0)]
 
     # every commit swaps the zone banks: the second table goes into the bank that was never
@@ -392,7 +392,7 @@ def case_sizes():
 def case_flat():
     case = Case("flat", 14)
     rng = np.random.default_rng(case.seed)
-    width, height = 64, 97
+    width, height = 64, 104
     image = np.empty((height, width, 3), dtype=np.int64)
     image[...] = [612, 498, 377]
     for frame in range(3):
@@ -406,7 +406,7 @@ def case_flat():
 def case_clamp():
     case = Case("clamp", 15)
     rng = np.random.default_rng(case.seed)
-    width, height = 64, 97
+    width, height = 64, 104
     for frame in range(4):
         case.frames.append(plain(scene(width, height, frame, 501, saturated=True), width, height,
                                  blank=3))
@@ -419,16 +419,16 @@ def case_clamp():
 def case_errors():
     case = Case("errors", 16)
     rng = np.random.default_rng(case.seed)
-    sent = (96, 97)
+    sent = (96, 104)
 
-    def frame(number, lengths=None, lines=97):
+    def frame(number, lengths=None, lines=104):
         lengths = lengths or [96] * lines
         image = scene(max(lengths), len(lengths), number, 601)
         return FrameSpec(image, lengths)
 
-    long_line = [96] * 97
+    long_line = [96] * 104
     long_line[50] = 130
-    case.frames = [frame(0), frame(1), frame(2), frame(3), frame(4), frame(5, lines=100),
+    case.frames = [frame(0), frame(1), frame(2), frame(3), frame(4), frame(5, lines=107),
                    frame(6, long_line)]
 
     # pixels before the first start of frame belong to no frame and pass through
@@ -450,7 +450,7 @@ def case_errors():
 def case_bist():
     case = Case("bist", 17)
     rng = np.random.default_rng(case.seed)
-    width, height = 64, 97
+    width, height = 64, 104
     for frame in range(5):
         case.frames.append(plain(scene(width, height, frame, 701), width, height,
                                  gap=16 if frame else 0, blank=1, bubbles=0.025))

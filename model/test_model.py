@@ -72,8 +72,8 @@ def test_luma():
 def test_grid_geometry():
     assert cm.grid_size(1920, 1080) == (60, 34)
     assert cm.grid_size(65, 97) == (3, 4)
-    assert cm.grid_size(64, 97) == (2, 4)
-    assert not cm.size_in_range(64, 96) and not cm.size_in_range(63, 97)
+    assert cm.grid_size(64, 104) == (2, 4)
+    assert not cm.size_in_range(64, 103) and not cm.size_in_range(63, 104) and cm.size_in_range(64, 104)
     assert cm.size_in_range(1920, 1080) and not cm.size_in_range(1921, 1080)
 
 
@@ -196,8 +196,8 @@ def test_matrix_rounding_and_clamp():
 # stream level
 
 def test_identity_pass_through():
-    image = gen.scene(64, 97, 0, 5)
-    program, start = first_program(64, 97)
+    image = gen.scene(64, 104, 0, 5)
+    program, start = first_program(64, 104)
     words = np.concatenate([idle(start), frame_words(image), idle(7), frame_words(image), idle(30)])
     result = cm.Model().run(words, program)
     assert result.words.shape == words.shape
@@ -206,8 +206,8 @@ def test_identity_pass_through():
 
 
 def test_pre_frame_pixels_and_flags():
-    image = gen.scene(64, 97, 1, 6)
-    program, start = first_program(64, 97, matrices=[[300, -20, 0, 0, 256, 0, 0, 0, 256]] * 8)
+    image = gen.scene(64, 104, 1, 6)
+    program, start = first_program(64, 104, matrices=[[300, -20, 0, 0, 256, 0, 0, 0, 256]] * 8)
     loose = frame_words(image[:3, :50]) & ~np.uint64(cm.SOF_BIT)
     words = np.concatenate([loose, idle(start), frame_words(image)])
     result = cm.Model().run(words, program)
@@ -217,8 +217,8 @@ def test_pre_frame_pixels_and_flags():
 
 
 def test_valid_state_rules():
-    image = gen.scene(64, 97, 2, 7)
-    program, start = first_program(64, 97)
+    image = gen.scene(64, 104, 2, 7)
+    program, start = first_program(64, 104)
     frames = [frame_words(image) for _ in range(6)]
     words = np.concatenate([idle(start)] + frames + [idle(10)])
     sofs = [start + len(frames[0]) * n for n in range(6)]
@@ -236,12 +236,12 @@ def test_valid_state_rules():
 
 
 def test_frame_errors_and_early_end():
-    image = gen.scene(96, 97, 3, 8)
+    image = gen.scene(96, 104, 3, 8)
     program, start = first_program(128, 128)
     first, second = frame_words(image), frame_words(image)
     words = np.concatenate([idle(start), first, second, frame_words(image)])
     sofs = [start, start + len(first), start + len(first) + len(second)]
-    program += [(sofs[1] + 500, cm.FRAME_SIZE, 0, 96 | (97 << 16)), (sofs[1] + 540, cm.CTRL, 0, 1),
+    program += [(sofs[1] + 500, cm.FRAME_SIZE, 0, 96 | (104 << 16)), (sofs[1] + 540, cm.CTRL, 0, 1),
                 (sofs[2] + 400, cm.CTRL, cm.AHB_READ, 0)]
     result = cm.Model().run(words, program)
     assert [f.error for f in result.frames] == [True, True, False]
@@ -255,10 +255,10 @@ def test_frame_errors_and_early_end():
 
 
 def test_commit_needs_flush_and_program_rules():
-    image = gen.scene(64, 97, 4, 9)
-    program, start = first_program(64, 97)
+    image = gen.scene(64, 104, 4, 9)
+    program, start = first_program(64, 104)
     words = np.concatenate([idle(start), frame_words(image), frame_words(image)])
-    sof = start + 64 * 97
+    sof = start + 64 * 104
     try:
         cm.Model().run(words, program + [(sof - 100, cm.REGULARIZATION, 0, 1)])
         raise AssertionError("a write next to a start of frame was accepted")
@@ -278,10 +278,10 @@ def test_commit_needs_flush_and_program_rules():
 
 
 def test_zone_banks():
-    image = gen.scene(64, 97, 5, 10)
+    image = gen.scene(64, 104, 5, 10)
     first = np.full(cm.ZONES, 0x1000)
-    program, start = first_program(64, 97, zone=first)
-    length = 64 * 97
+    program, start = first_program(64, 104, zone=first)
+    length = 64 * 104
     words = np.concatenate([idle(start)] + [frame_words(image) for _ in range(4)])
     sofs = [start + length * n for n in range(4)]
 
@@ -303,10 +303,10 @@ def test_zone_banks():
 
 
 def test_extra_lines_use_own_row():
-    image = gen.scene(64, 100, 6, 11)
-    program, start = first_program(64, 97, zone=np.arange(cm.ZONES) * 300,
+    image = gen.scene(64, 107, 6, 11)
+    program, start = first_program(64, 104, zone=np.arange(cm.ZONES) * 300,
                                    matrices=gen.matrix_set(np.random.default_rng(1)))
-    good = frame_words(image[:97])
+    good = frame_words(image[:104])
     words = np.concatenate([idle(start), good, frame_words(image)])
     model = cm.Model()
     result = model.run(words, program)
