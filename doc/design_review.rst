@@ -94,3 +94,29 @@ S6    serious  With 97 lines, grid row 0 is written by the  Frames have at least
                frame's first line during line 96. The next  A frame of 103 lines sets the frame error.    back to back
                frame's first lines took the older row 0.
 ===== ======== ============================================ ============================================= ==========================
+
+The change was then reviewed by a reviewer who had no part in the design, from the requirements, the plan
+and the specification alone.
+
+===== ======== ============================================ ============================================= ==========================
+Case  Severity Failing case                                 Fix                                           Covered by
+===== ======== ============================================ ============================================= ==========================
+S7    serious  A 1920 x 1080 frame followed by 64 x 104     The flush is cut when the next frame's first  not yet tested (open)
+               frames: the old flush outlasts the next      block row ends, frame-done is not raised for
+               frame's first block row, so its statistics   the old frame, and the commit is taken then.
+               never run.
+S8    serious  A 1920 x 129 frame followed by the same: a   A pass reads the block sums of its row first, ``sizes`` (136 x 120,
+               pass that read one block-sum word every 100  one word every 33 to 43 cycles, so every sum  64 x 150); the 1920-wide
+               cycles would read words that the next        is read before the next block row but one     case is not yet tested
+               frame's first line has overwritten.          overwrites it. Stated in the specification.   (open)
+S9    minor    The bound was derived for widths that are a  Derived from the worst width (4.6 lines at    specification
+               multiple of 32, and the flush was said to    W = 65), with the true limits stated.
+               end within 16 lines in every case.
+S10   medium   Firmware sets COMMIT, BIST runs, the zone    ``bist_en`` cancels a pending commit,         not yet tested (open)
+               rewrite gets ERROR, and the stale commit     ``CTRL`` writes get ERROR during BIST, and a
+               sets the coefficient-valid state from BIST   commit sampled before BIST is taken without
+               patterns.                                    the zone table's committed state.
+S11   medium   A core reset returns an event toggle to 0    The toggle passes one register more than the  ``reset_core``, crossings
+               one ``hclk`` edge before the core-reset      view, so the view always sees the reset
+               view asserts, raising a false event.         first.
+===== ======== ============================================ ============================================= ==========================

@@ -78,7 +78,7 @@ The response is ERROR in these cases, and the access then changes nothing:
   is in reset,
 - a write to a read-only register,
 - a write to ``CTRL``, a shadow register, the matrix table or the zone table while a commit is pending,
-- a zone table access while BIST is active.
+- a zone table access, or a write to ``CTRL``, while BIST is active.
 
 Every access but those to ``STATUS`` and ``IRQ_ENABLE`` crosses the register bridge, so its number of
 wait states depends on the phase of the two clocks. A zone table access also waits while the statistics
@@ -130,6 +130,7 @@ zone table and BIST               ERROR while BIST is active
 frame-done and STATUS clear       a set and a write-1-to-clear in the same ``hclk`` cycle leave the bit set
 BIST entry in mid-frame           functional SRAM accesses stop, the frame is cleared for the
                                   coefficient-valid state, the zone table's committed state is cleared
+                                  and a pending commit is cancelled
 BIST exit                         functional accesses resume three cycles after ``bist_en`` falls, the
                                   next frame uses the default position until firmware commits a zone
                                   table and a complete frame has followed

@@ -229,8 +229,19 @@ the next one is being summed. When the last line of block row r has ended, the s
 row, forms I and p for each column and updates the window column sums. It then computes a and b for grid
 row r - 1 and the final slope and offset for grid row r - 2, and writes them to the coefficient grid. After
 the frame's last line it runs this pass for rows GH - 1, GH and GH + 1, which flushes grid rows GH - 3 to
-GH - 1. The flush finishes within the next frame's first 16 lines, and the frame-done event is raised when
-it ends.
+GH - 1, and the frame-done event is raised when the flush ends.
+
+A pass reads the block sums of its row first, one word every 33 cycles (43 for a partial block), and
+then works from its own SRAMs. A field is overwritten by the first line of the next block row but one,
+which starts at least one line after the pass has begun, so every sum is read in time.
+
+A pass takes about 100 cycles a grid column, at most 4.6 lines at W = 65 and about 3 lines at widths that
+are a multiple of 32. When the next frame has the same size, the flush therefore ends within its first 15
+lines. That writes grid row GH - 3, which the next frame reads from line 16 when GH = 4, in time, and it
+leaves the statistics unit free before the next frame's first block row ends. When the next frame is
+narrower, the flush can last longer than its first block row. The flush is then cut when that block row
+ends, frame-done is not raised for the old frame, and the commit is taken. The next frame has another size,
+so it does not use the grid.
 
 Grid row g of frame N is written only after block row g + 2 has ended, when the apply unit of frame N is
 already at line 32 g + 96 and reads rows g + 2 and below. The coefficient grid is therefore updated in place,
@@ -242,6 +253,10 @@ must end within the last block row, before its last line begins. The pass takes 
 column, or about three lines, so the last block row of a frame with four grid rows needs at least 8 lines.
 Frames therefore have at least 104 lines, and a frame that the next one reads has at least four grid rows,
 so every row is written before it is needed.
+
+BIST overwrites the zone table. ``bist_en`` therefore cancels a pending commit without a commit-taken event,
+``CTRL`` writes get ERROR while BIST is active, and a commit that a start of frame has sampled but the
+statistics unit has not yet taken is taken without setting the zone table's committed state.
 
 Memories
 --------
@@ -310,8 +325,8 @@ address, write data and read data held stable while the other side samples them.
 fields when it accepts a request. Each request carries a sequence bit that the core returns with its reply,
 and the ``hclk`` side takes a reply only with the bit of its current request, so that an acknowledge left
 over from an access cut off by either reset never answers the next one. Only the request and acknowledge
-flags are reset, each by its own side's reset, so that no reset edge can change a field while the other side
-samples it.
+flags and the sequence bit are reset, each by its own side's reset, so that no reset edge can change a field
+while the other side samples it.
 
 The ``hclk`` side keeps its own view of the core reset. ``rst_n`` sets a capture flag asynchronously, and
 the flag reaches the AHB logic only through a two-stage ``hclk`` synchronizer, so no ``hclk`` register sees
@@ -328,10 +343,13 @@ Events
 ~~~~~~
 
 Frame-done, frame-error and commit-taken are toggled on ``clk`` and carried to ``hclk`` by two-stage
-synchronizers into sticky status bits. While the core-reset view is asserted, and for four ``hclk`` cycles
+synchronizers into sticky status bits. Each toggle passes one register more than the core-reset view, so
+that a core reset that returns a toggle to 0 always reaches the view first. While the
+core-reset view is asserted, and for four ``hclk`` cycles
 after either reset ends, the receiver loads its reference from the synchronizer output and raises no event,
 so that a reset of either side never raises a false event. Two cycles are not enough after ``hresetn``,
-because the synchronizer itself restarts from its reset value.
+because the synchronizer itself restarts from its reset value. An event whose toggle changes within those
+four cycles is not raised.
 
 Test
 ----

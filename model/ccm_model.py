@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 LATENCY = 11
-NUM_MATRICES = 8
+NUM_MATRICES = 4
 S14_MIN = -8192
 S14_MAX = 8191
 K = {4: 16384, 6: 10923, 9: 7282}
@@ -352,6 +352,11 @@ class Model:
         self._check_margins(cycle, kind)
         if kind == BIST_HIGH:
             if not self.bist_on:
+                if cycle < self.taken_cycle:
+                    raise ProgramError(f"bist at cycle {cycle} before the statistics unit has taken "
+                                       "a sampled commit")
+                # bist cancels a pending commit, with no commit-taken event
+                self.pending = None
                 self.bist_on = True
                 self.bist_edges.append(cycle)
                 # bist overwrites every sram, so both zone banks become unknown

@@ -217,7 +217,8 @@ def scene(width, height, frame, seed, saturated=False):
     return np.clip(np.rint(image) + noise, 0, 1023).astype(np.int64)
 
 
-def zone_table(rng, low=0.0, high=7.0):
+def zone_table(rng, low=0.0, high=None):
+    high = MATRICES - 1.0 if high is None else high
     j, i = np.mgrid[0:9, 0:16].astype(np.float64)
     phase = rng.uniform(0, 6.3, 2)
     base = 0.5 + 0.45 * np.sin(i / 2.5 + phase[0]) * np.cos(j / 1.7 + phase[1])
@@ -246,9 +247,12 @@ def matrix_set(rng, count=None):
     return np.array(matrices)
 
 
-def grid_step(width, height):
+def grid_step(width, height, overshoot=False):
     columns, rows = cm.grid_size(width, height)
     step_x = min(0x3FFF, (15 * 4096) // max(columns - 1, 1) - 37)
+    if overshoot:
+        # the last grid column lands just past zone column 15 and takes it alone
+        step_x = min(0x3FFF, (15 * 4096 + 160) // max(columns - 1, 1))
     step_y = min(0x3FFF, (8 * 4096) // max(rows - 1, 1) - 21)
     return step_x | (step_y << 16)
 
@@ -329,7 +333,7 @@ def case_commits():
     for frame in range(5):
         case.frames.append(plain(scene(width, height, frame, 201), width, height,
                                  gap=48 if frame else 0))
-    tables = [zone_table(rng, 0.0, 7.0) for _ in range(5)]
+    tables = [zone_table(rng) for _ in range(5)]
     eps = [300, 40, 2500, 0, 9000]
 
     case.ops += zone_writes(tables[0]) + matrix_writes(matrices)
@@ -351,8 +355,10 @@ def case_commits():
 def case_sizes():
     case = Case("sizes", 13)
     rng = np.random.default_rng(case.seed)
+    # 150 and 120 lines leave last block rows of 22 and 24 lines, which reach below the centre
+    # of the last grid row
     plan = [(64, 104)] * 3 + [(65, 104)] * 2 + [(72, 129)] * 2 + [(100, 161)] * 2 + \
-        [(64, 103)] + [(64, 104)] * 2
+        [(64, 150)] * 2 + [(136, 120)] * 2 + [(64, 103)] + [(64, 104)] * 2
     previous = None
     for frame, (width, height) in enumerate(plan):
         gap = 32 if previous not in (None, (width, height)) else 0
@@ -365,9 +371,10 @@ def case_sizes():
     changed = rng.choice(cm.ZONES, 24, replace=False)
     patched[changed] = zone_table(rng)[changed]
 
-    def size(frame):
+    def size(frame, overshoot=False):
         width, height = plan[frame]
-        return [write(cm.FRAME_SIZE, width | (height << 16)), write(cm.ZONE_STEP, grid_step(width, height))]
+        return [write(cm.FRAME_SIZE, width | (height << 16)),
+                write(cm.ZONE_STEP, grid_step(width, height, overshoot))]
 
     case.ops += zone_writes(first) + matrix_writes(matrices)
     case.ops += settings_writes(64, 104, 700, grid_step(64, 104), 0x200) + commit(0)
@@ -375,7 +382,7 @@ def case_sizes():
 
     # every commit swaps the zone banks: the second table goes into the bank that was never
     # written, the third commit brings back the first table, the fourth rewrites part of the
-    # second and the last two go back and forth without zone writes
+    # second and the last four go back and forth without zone writes
     case.ops += zone_writes(second, anchor=(0, COMMIT_LINES + 8)) + size(3) + commit(3)
     case.ops += [status_read(4)]
     case.ops += size(5) + commit(5)
@@ -383,9 +390,13 @@ def case_sizes():
     case.ops += zone_writes(patched, sorted(changed)) + size(7) + commit(7)
     case.ops += [read(cm.ZONE + 4 * 7, anchor=(7, COMMIT_LINES)), status_read(8)]
     case.ops += size(9) + commit(9)
-    case.ops += [read(cm.FRAME_SIZE, anchor=(9, 60))]
-    case.ops += size(10) + commit(10)
-    case.ops += [status_read(10), status_read(11)]
+    case.ops += [status_read(10)]
+    case.ops += size(11, overshoot=True) + commit(11)
+    case.ops += [status_read(12)]
+    case.ops += size(13) + commit(13)
+    case.ops += [read(cm.FRAME_SIZE, anchor=(13, 60))]
+    case.ops += size(14) + commit(14)
+    case.ops += [status_read(14), status_read(15)]
     return case
 
 
@@ -426,14 +437,17 @@ def case_errors():
         image = scene(max(lengths), len(lengths), number, 601)
         return FrameSpec(image, lengths)
 
+    # the second long line runs the pixel counter into its limit of 2047
     long_line = [96] * 104
     long_line[50] = 130
+    long_line[70] = 2100
     case.frames = [frame(0), frame(1), frame(2), frame(3), frame(4), frame(5, lines=107),
                    frame(6, long_line)]
 
-    # pixels before the first start of frame belong to no frame and pass through
-    case.pre_image = scene(50, 4, 0, 602)
-    case.pre_cycles = 1
+    # pixels before the first start of frame belong to no frame and pass through. They come
+    # as lines of one pixel, enough for the line counter to saturate
+    case.pre_image = scene(1, 4, 0, 602)
+    case.pre_cycles = 2100
 
     # the first commit brings in a zone bank that firmware never wrote, which only the two
     # broken frames use

@@ -199,7 +199,7 @@ def test_identity_pass_through():
     image = gen.scene(64, 104, 0, 5)
     program, start = first_program(64, 104)
     words = np.concatenate([idle(start), frame_words(image), idle(7), frame_words(image), idle(30)])
-    result = cm.Model().run(words, program)
+    result = cm.Model(8).run(words, program)
     assert result.words.shape == words.shape
     assert np.array_equal(result.words, words)
     assert [f.valid for f in result.frames] == [False, True]
@@ -210,7 +210,7 @@ def test_pre_frame_pixels_and_flags():
     program, start = first_program(64, 104, matrices=[[300, -20, 0, 0, 256, 0, 0, 0, 256]] * 8)
     loose = frame_words(image[:3, :50]) & ~np.uint64(cm.SOF_BIT)
     words = np.concatenate([loose, idle(start), frame_words(image)])
-    result = cm.Model().run(words, program)
+    result = cm.Model(8).run(words, program)
     assert np.array_equal(result.words[:len(loose)], loose)
     flags = np.uint64(cm.VALID_BIT | cm.SOF_BIT | cm.EOL_BIT)
     assert np.array_equal(result.words & flags, words & flags)
@@ -224,14 +224,14 @@ def test_valid_state_rules():
     sofs = [start + len(frames[0]) * n for n in range(6)]
 
     bist = [(sofs[2] + 2000, 0, cm.BIST_HIGH, 0), (sofs[2] + 2040, 0, cm.BIST_LOW, 0)]
-    result = cm.Model().run(words, program + bist)
+    result = cm.Model(8).run(words, program + bist)
     assert [f.valid for f in result.frames] == [False, True, True, False, False, False]
     assert result.frames[2].unspecified == sofs[3] - (sofs[2] + 2000)
 
     # a new zone table after bist needs one complete frame before the grid is used again
     rewrite = [(sofs[3] + 100 + 35 * n, cm.ZONE + 4 * n, 0, 0x2000) for n in range(cm.ZONES)]
     rewrite.append((sofs[3] + 100 + 35 * cm.ZONES, cm.CTRL, 0, 1))
-    result = cm.Model().run(words, program + bist + rewrite)
+    result = cm.Model(8).run(words, program + bist + rewrite)
     assert [f.valid for f in result.frames] == [False, True, True, False, False, True]
 
 
@@ -243,7 +243,7 @@ def test_frame_errors_and_early_end():
     sofs = [start, start + len(first), start + len(first) + len(second)]
     program += [(sofs[1] + 500, cm.FRAME_SIZE, 0, 96 | (104 << 16)), (sofs[1] + 540, cm.CTRL, 0, 1),
                 (sofs[2] + 400, cm.CTRL, cm.AHB_READ, 0)]
-    result = cm.Model().run(words, program)
+    result = cm.Model(8).run(words, program)
     assert [f.error for f in result.frames] == [True, True, False]
     assert result.reads[len(program) - 1] == 0
 
@@ -260,18 +260,18 @@ def test_commit_needs_flush_and_program_rules():
     words = np.concatenate([idle(start), frame_words(image), frame_words(image)])
     sof = start + 64 * 104
     try:
-        cm.Model().run(words, program + [(sof - 100, cm.REGULARIZATION, 0, 1)])
+        cm.Model(8).run(words, program + [(sof - 100, cm.REGULARIZATION, 0, 1)])
         raise AssertionError("a write next to a start of frame was accepted")
     except cm.ProgramError:
         pass
     late = [(sof - 2000, cm.CTRL, 0, 1), (sof + 400, cm.CTRL, cm.AHB_READ, 0)]
     try:
-        cm.Model().run(words, program + late)
+        cm.Model(8).run(words, program + late)
         raise AssertionError("a read before the flush ends was given a value")
     except cm.ProgramError:
         pass
     try:
-        cm.Model().run(words, program + [(sof - 2000, cm.CTRL, 0, 1), (sof - 1500, cm.ZONE, 0, 1)])
+        cm.Model(8).run(words, program + [(sof - 2000, cm.CTRL, 0, 1), (sof - 1500, cm.ZONE, 0, 1)])
         raise AssertionError("a write while a commit is pending was accepted")
     except cm.ProgramError:
         pass
@@ -291,7 +291,7 @@ def test_zone_banks():
     program += [(sofs[0] + 5600, cm.CTRL, 0, 1), (sofs[1] + 3000, cm.ZONE + 8, cm.AHB_READ, 0),
                 (sofs[1] + 3040, cm.CTRL, 0, 1), (sofs[2] + 3000, cm.ZONE + 8, cm.AHB_READ, 0),
                 (sofs[2] + 3040, cm.ZONE + 12, 0, 0x777), (sofs[2] + 3080, cm.CTRL, 0, 1)]
-    model = cm.Model()
+    model = cm.Model(8)
     result = model.run(words, program)
     reads = [result.reads[n] for n in sorted(result.reads)]
     assert reads == [0x1000, 0x2002]
@@ -308,7 +308,7 @@ def test_extra_lines_use_own_row():
                                    matrices=gen.matrix_set(np.random.default_rng(1)))
     good = frame_words(image[:104])
     words = np.concatenate([idle(start), good, frame_words(image)])
-    model = cm.Model()
+    model = cm.Model(8)
     result = model.run(words, program)
     frame = result.frames[1]
     assert frame.valid and frame.error
@@ -415,7 +415,7 @@ def test_against_scalar_transcription():
     step = 0x2F10 | (0x1C40 << 16)
     program, start = first_program(width, height, zone, matrices, eps=37, step=step)
     words = np.concatenate([idle(start), frame_words(image), frame_words(image[::-1])])
-    model = cm.Model()
+    model = cm.Model(len(matrices))
     result = model.run(words, program)
     frame = result.frames[0]
     values = cm.luma(image[..., 0], image[..., 1], image[..., 2])
@@ -429,7 +429,7 @@ def test_against_scalar_transcription():
     for y in range(height):
         for x in range(width):
             red, green, blue = scalar_pixel(x, y, [int(v) for v in second[y, x]], expected,
-                                            matrices, 8)
+                                            matrices, len(matrices))
             assert out[y, x] == (red << 20) | (green << 10) | blue, (x, y)
 
 

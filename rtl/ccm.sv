@@ -1,5 +1,5 @@
 module ccm #(
-  parameter int NUM_MATRICES = 8
+  parameter int NUM_MATRICES = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -73,6 +73,7 @@ module ccm #(
   logic        zone_committed;
   logic        grid_done;
   logic        zt_ack;
+  logic        zt_blocked;
   logic [15:0] zt_rdata;
   logic        gw_req;
   logic        gw_odd;
@@ -98,6 +99,7 @@ module ccm #(
   logic [11:0] shadow_default;
   logic        commit_pending;
   logic        commit_request;
+  logic        commit_zone;
   logic        frame_commit;
   logic        frame_coef_valid;
   logic        mat_we;
@@ -216,6 +218,7 @@ module ccm #(
     .shadow_step_x    (shadow_step_x),
     .shadow_step_y    (shadow_step_y),
     .commit_request   (commit_request),
+    .commit_zone      (commit_zone),
     .bist_active      (bist_active),
     .stats_commit_ack (stats_commit_ack),
     .zone_committed   (zone_committed),
@@ -225,6 +228,7 @@ module ccm #(
     .zt_index         (zt_index),
     .zt_wdata         (zt_wdata),
     .zt_ack           (zt_ack),
+    .zt_blocked       (zt_blocked),
     .zt_rdata         (zt_rdata),
     .gw_req           (gw_req),
     .gw_odd           (gw_odd),
@@ -327,6 +331,7 @@ module ccm #(
     .bist_sampled        (bist_sampled),
     .commit_pending      (commit_pending),
     .commit_request      (commit_request),
+    .commit_zone         (commit_zone),
     .frame_commit        (frame_commit),
     .frame_coef_valid    (frame_coef_valid),
     .shadow_width        (shadow_width),
@@ -347,6 +352,7 @@ module ccm #(
     .zt_index            (zt_index),
     .zt_wdata            (zt_wdata),
     .zt_ack              (zt_ack),
+    .zt_blocked          (zt_blocked),
     .zt_rdata            (zt_rdata),
     .frame_done_toggle   (frame_done_toggle),
     .frame_error_toggle  (frame_error_toggle),

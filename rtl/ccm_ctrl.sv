@@ -33,6 +33,7 @@ module ccm_ctrl #(
   input  logic        bist_sampled,
   output logic        commit_pending,
   output logic        commit_request,
+  output logic        commit_zone,
   output logic        frame_commit,
   output logic        frame_coef_valid,
 
@@ -59,6 +60,7 @@ module ccm_ctrl #(
   output logic [7:0]  zt_index,
   output logic [15:0] zt_wdata,
   input  logic        zt_ack,
+  input  logic        zt_blocked,
   input  logic [15:0] zt_rdata,
 
   // events
@@ -89,7 +91,6 @@ module ccm_ctrl #(
   logic [11:2] access_addr;
   logic [29:0] access_wdata;
   logic        aborting;
-  logic        zone_blocked;
   logic        sel_ctrl;
   logic        sel_size;
   logic        sel_eps;
@@ -120,6 +121,7 @@ module ccm_ctrl #(
   logic        commit_write;
   logic        commit_taken;
   logic        zone_ready;
+  logic        commit_spoiled;
   logic        same_size;
   logic        frame_clean;
   logic [1:0]  error_spacing;
@@ -184,7 +186,8 @@ module ccm_ctrl #(
   assign access_error = ~(protected_register | sel_core)
                       | (access_write & sel_core)
                       | (access_write & commit_busy & protected_register)
-                      | (sel_zone & bist_active);
+                      | (sel_zone & bist_active)
+                      | (access_write & sel_ctrl & bist_active);
 
   // the first request after a core reset is answered as aborted, because it was raised
   // before the hclk side saw the reset or it is the empty handshake that follows it
@@ -196,7 +199,6 @@ module ccm_ctrl #(
     if (!rst_n) begin
       state        <= IDLE;
       aborting     <= 1'b1;
-      zone_blocked <= 1'b0;
       zt_req       <= 1'b0;
       bridge_ack   <= 1'b0;
       mat_we       <= 1'b0;
@@ -209,7 +211,6 @@ module ccm_ctrl #(
         end
         EXECUTE: begin
           aborting     <= 1'b0;
-          zone_blocked <= 1'b0;
           if (zone_start) begin
             zt_req <= 1'b1;
             state  <= ZONE;
@@ -218,8 +219,6 @@ module ccm_ctrl #(
           end
         end
         ZONE: begin
-          if (bist_active)
-            zone_blocked <= 1'b1;
           if (zt_ack) begin
             zt_req <= 1'b0;
             state  <= REPLY;
@@ -269,7 +268,7 @@ module ccm_ctrl #(
 
   assign reply_load  = ((state == EXECUTE) && !zone_start) || ((state == ZONE) && zt_ack);
   assign reply_data  = (state == ZONE) ? {14'd0, zt_rdata} : read_data;
-  assign reply_error = (state == ZONE) ? (zone_blocked | bist_active) : (aborting | access_error);
+  assign reply_error = (state == ZONE) ? zt_blocked : (aborting | access_error);
 
   ccm_clock_gate u_reply_gate (
     .clk         (clk),
@@ -369,13 +368,20 @@ module ccm_ctrl #(
       commit_pending      <= 1'b0;
       commit_sampled      <= 1'b0;
       commit_request      <= 1'b0;
+      commit_spoiled      <= 1'b0;
       apply_wait          <= 1'b0;
       commit_taken_toggle <= 1'b0;
     end else begin
+      // bist overwrites the zone table, so it cancels a commit that firmware set before it
       if (commit_write)
         commit_pending <= 1'b1;
-      else if (sof_accept)
+      else if (sof_accept || bist_sampled)
         commit_pending <= 1'b0;
+
+      if (bist_sampled && commit_request)
+        commit_spoiled <= 1'b1;
+      else if (!commit_request)
+        commit_spoiled <= 1'b0;
 
       if (sof_accept && commit_pending) begin
         commit_sampled <= 1'b1;
@@ -398,7 +404,8 @@ module ccm_ctrl #(
   // coefficient-valid state, taken with each start of frame. A frame error already
   // clears prev_complete, and bist_sampled is bist_en one register late, in step with
   // sof_accept
-  assign zone_ready = zone_committed | commit_request | commit_pending;
+  assign zone_ready = zone_committed | (commit_request & !commit_spoiled) | commit_pending;
+  assign commit_zone = !commit_spoiled;
   assign same_size  = !commit_pending || ({shadow_height, shadow_width} == {active_height, active_width});
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -22,6 +22,7 @@ module ccm_stats (
   input  logic [13:0] shadow_step_x,
   input  logic [13:0] shadow_step_y,
   input  logic        commit_request,
+  input  logic        commit_zone,
   input  logic        bist_active,
   output logic        stats_commit_ack,
   output logic        zone_committed,
@@ -32,6 +33,7 @@ module ccm_stats (
   input  logic [7:0]  zt_index,
   input  logic [15:0] zt_wdata,
   output logic        zt_ack,
+  output logic        zt_blocked,
   output logic [15:0] zt_rdata,
 
   output logic        gw_req,
@@ -1287,10 +1289,12 @@ module ccm_stats (
     .stats_read    (zt_read),
     .stats_addr    ({stats_bank, zone_row, zone_column}),
     .firmware_bank (!stats_bank),
+    .func_enable   (func_enable),
     .zt_req        (zt_req),
     .zt_write      (zt_write),
     .zt_index      (zt_index),
     .zt_ack        (zt_ack),
+    .zt_blocked    (zt_blocked),
     .zt_rdata      (zt_rdata),
     .sram_men      (zt_men),
     .sram_wen      (zt_wen),
@@ -1587,7 +1591,7 @@ module ccm_stats (
       if (bist_active)
         zone_committed <= 1'b0;
       else if (commit_due)
-        zone_committed <= 1'b1;
+        zone_committed <= commit_zone;
     end
   end
 

@@ -6,11 +6,13 @@ module ccm_stats_zone (
   input  logic        stats_read,
   input  logic [8:0]  stats_addr,
   input  logic        firmware_bank,
+  input  logic        func_enable,
 
   input  logic        zt_req,
   input  logic        zt_write,
   input  logic [7:0]  zt_index,
   output logic        zt_ack,
+  output logic        zt_blocked,
   output logic [15:0] zt_rdata,
 
   output logic        sram_men,
@@ -22,6 +24,7 @@ module ccm_stats_zone (
 
   // firmware access, taken in a cycle without a statistics read
   logic [2:0] stage;
+  logic [2:0] blocked;
   logic       served;
   logic       grant;
 
@@ -30,9 +33,12 @@ module ccm_stats_zone (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage <= '0;
+      blocked <= '0;
       served <= 1'b0;
     end else begin
       stage <= {stage[1:0], grant};
+      // the wrapper drops an access while BIST owns the SRAM
+      blocked <= {blocked[1:0], grant & !func_enable};
       // a request is served once, until it is dropped
       if (stage[2])
         served <= 1'b1;
@@ -42,6 +48,7 @@ module ccm_stats_zone (
   end
 
   assign zt_ack = stage[2];
+  assign zt_blocked = blocked[2];
 
   logic hold_clk;
 

@@ -1665,7 +1665,92 @@ module ccm_tb;
     clk_cycles(8);
     read_core_status(3'b000, 3'b110, "after BIST");
     read_expect(zone_address(3), 32'h0, '1, "after BIST");
+    zone_bist_sweep();
     finish_run();
+  endtask
+
+  // a bist_en pulse of one cycle lets no BIST request through, so the zone table keeps its words
+  function automatic void bist_pulse();
+    bist_op_t op;
+    op = bist_request(1'b1, 1'b0, 3'd7, 9'd0, '0, '0);
+    op.men = 1'b0;
+    bist_ops.push_back(op);
+    op.en = 1'b0;
+    bist_ops.push_back(op);
+  endfunction
+
+  // zone accesses met by a one-cycle bist_en pulse at every offset from the start of the data
+  // phase, across the whole bridge crossing. Each access ends ERROR and changes nothing, or
+  // ends OKAY and is performed
+  task automatic zone_bist_sweep();
+    localparam int OFFSETS = 14;
+    localparam int PASSES = 4;
+    localparam int FIRST_ZONE = 40;
+    logic [15:0] zone_value [ZONES];
+    logic [15:0] value;
+    logic [31:0] rdata;
+    int zone;
+    int other;
+    int id;
+    int read_errors;
+    int write_errors;
+    int trials;
+
+    for (int z = FIRST_ZONE; z < FIRST_ZONE + OFFSETS; z++) begin
+      zone_value[z] = zone_pattern(z, 6);
+      write_ok(zone_address(z), {16'd0, zone_value[z]}, "before the BIST pulses");
+    end
+    read_errors = 0;
+    write_errors = 0;
+    trials = 0;
+    for (int pass = 0; pass < PASSES; pass++) begin
+      for (int offset = 0; offset < OFFSETS; offset++) begin
+        zone = FIRST_ZONE + offset;
+        other = FIRST_ZONE + (offset + 1) % OFFSETS;
+
+        // read, after a read of another word so that stale data would show
+        read_expect(zone_address(other), {16'd0, zone_value[other]}, '1, "between the BIST pulses");
+        ahb_post(1'b0, zone_address(zone), '0, id);
+        while (ahb_data_id != id && ahb_completed <= id)
+          hclk_sync();
+        clk_cycles(offset);
+        bist_pulse();
+        ahb_wait(id);
+        if (ahb_result_resp[id] == RESP_ERROR)
+          read_errors++;
+        else if (ahb_result_data[id] !== {16'd0, zone_value[zone]})
+          fail($sformatf("zone %0d read OKAY across a bist_en pulse %0d clk cycles into the data phase: %h, expected %h",
+                         zone, offset, ahb_result_data[id], zone_value[zone]));
+
+        // write, then read back with BIST idle
+        value = zone_pattern(zone, 7 + pass);
+        clk_cycles(4);
+        ahb_post(1'b1, zone_address(zone), {16'd0, value}, id);
+        while (ahb_data_id != id && ahb_completed <= id)
+          hclk_sync();
+        clk_cycles(offset);
+        bist_pulse();
+        ahb_wait(id);
+        clk_cycles(4);
+        read_value(zone_address(zone), rdata);
+        if (ahb_result_resp[id] == RESP_ERROR) begin
+          write_errors++;
+          if (rdata[15:0] !== zone_value[zone])
+            fail($sformatf("zone %0d write of %h ended ERROR across a bist_en pulse %0d clk cycles into the data phase, but reads %h (was %h)",
+                           zone, value, offset, rdata[15:0], zone_value[zone]));
+        end else if (rdata[15:0] !== value) begin
+          fail($sformatf("zone %0d write of %h ended OKAY across a bist_en pulse %0d clk cycles into the data phase, but reads %h",
+                         zone, value, offset, rdata[15:0]));
+        end
+        // later checks start from what the word holds, so that one fault is reported once
+        zone_value[zone] = rdata[15:0];
+        trials++;
+      end
+    end
+    $display("zone accesses across a bist_en pulse: %0d of %0d reads and %0d of %0d writes ended ERROR",
+             read_errors, trials, write_errors, trials);
+    if (read_errors == 0 || write_errors == 0 || read_errors == trials || write_errors == trials)
+      fail("bench: the bist_en pulses do not sweep across the zone accesses");
   endtask
 
   // the acceptance edge after a reset is only checked while pixels arrive in every cycle
@@ -1973,7 +2058,57 @@ module ccm_tb;
     wait_stream(3, 20);
     read_expect(STATUS_ADDR, 32'h1, '1, "frame done after the second AHB reset");
     stream_frames_until_done();
+    clk_cycles(2000);
+    reset_cuts_zone_write();
     finish_run();
+  endtask
+
+  // AHB resets that cut a zone write around the time the core takes it. The reply of the cut
+  // write can reach hclk after the drain, so the transfers that follow at once must not take it
+  task automatic reset_cuts_zone_write();
+    localparam int TRIALS = 48;
+    localparam int FIRST_ZONE = 60;
+    int id;
+    int write_id;
+    int read_id;
+    int zone;
+    logic [31:0] value;
+    logic [31:0] written;
+
+    write_ok(IRQ_ENABLE_ADDR, 32'h0);
+    hclk_cycles(2);
+    irq_must = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      zone = FIRST_ZONE + trial;
+      ahb_post(1'b1, zone_address(zone), {16'd0, zone_pattern(zone, 4)}, id);
+      while (ahb_data_id != id && ahb_completed <= id)
+        hclk_sync();
+      repeat ((trial / 8) % 3)
+        @(negedge hclk);
+      @(negedge hclk);
+      #(1.0 + 1.6 * (trial % 8));
+      hresetn = 1'b0;
+      hclk_cycles(1 + trial / 24);
+      #1.0;
+      hresetn = 1'b1;
+
+      written = 32'(trial * 37 + 5);
+      ahb_post(1'b1, DEFAULT_POSITION_ADDR, written, write_id);
+      ahb_post(1'b0, DEFAULT_POSITION_ADDR, '0, read_id);
+      ahb_wait(read_id);
+      if (ahb_result_resp[write_id] != RESP_OKAY || ahb_result_resp[read_id] != RESP_OKAY
+          || ahb_result_data[read_id] !== written)
+        fail($sformatf("after an AHB reset that cut a zone write (trial %0d): write %s, read %s %h, expected %h",
+                       trial, resp_name(ahb_result_resp[write_id]), resp_name(ahb_result_resp[read_id]),
+                       ahb_result_data[read_id], written));
+      read_value(zone_address(zone), value);
+      if (value !== {16'd0, zone_pattern(zone, 2)} && value !== {16'd0, zone_pattern(zone, 4)})
+        fail($sformatf("zone %0d %h after its write was cut by the AHB reset (trial %0d)", zone, value,
+                       trial));
+      clk_cycles(20);
+    end
+    hclk_cycles(30);
+    read_expect(STATUS_ADDR, 32'h0, '1, "after the AHB resets that cut zone writes");
   endtask
 
   initial begin

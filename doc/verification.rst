@@ -1,0 +1,47 @@
+Verification
+============
+
+The reference is the bit-exact Python model in ``model/ccm_model.py``, written from :doc:`spec`. It reads the
+same pixel words and register program as the testbench and gives the expected output word of every cycle.
+``model/gen_cases.py`` writes the case files in ``tests/cases/`` from it, and ``make model-test`` runs the
+model's own tests and checks that the committed cases are exactly what the generator writes.
+
+The testbench ``tb/ccm_tb.sv`` was written from the specification alone. It drives the pixel port in every
+cycle, runs an AHB-Lite master on ``hclk`` and checks every output in every cycle, valid or not. Where a run
+has no case file, the bench computes the expected pixels itself from the specification's arithmetic for a
+frame on the default position. Every streaming run prints ``FIGURE latency_cycles``, and the workload run
+prints ``FIGURE pixels_per_cycle``.
+
+Runs
+----
+
+============== ======================================================================= ================
+Run            Content                                                                 Review case
+============== ======================================================================= ================
+``workload``   four 128 x 104 frames with a pixel in every cycle, new matrices         throughput
+               committed for the last frame
+``commits``    five frames, a new regularization, zone table and matrices committed    R3, S1
+               for every frame
+``sizes``      64 x 104, 65 x 104, 72 x 129, 100 x 161 and a 103-line frame            R4, R9, S5, S6
+``flat``       flat frames with eps 0                                                  R10
+``clamp``      positions beyond both clamp limits, default position 0xFFF              R8
+``errors``     short lines and early ends, then a commit of the right size; a long     S4
+               line and extra lines
+``bist``       ``bist_en`` raised and dropped in mid-frame, BIST writes and reads of   R5
+               every SRAM, recovery after a new commit
+``ahb``        register map, every ERROR case, write-1-to-clear and ``irq``
+``reset_core`` ``rst_n`` alone in mid-traffic and in mid-transfer, one-cycle reset,    R1, R2, S3
+               an access in the first cycle after it
+``reset_ahb``  ``hresetn`` alone in mid-transfer and during a waiting zone write,      R1, R2, S2
+               an access in the first cycle after it
+============== ======================================================================= ================
+
+The SRAM wrappers assert that no access reaches a macro in the cycle before or after ``A_BIST_EN``
+changes, and the ``bist`` run drives those windows. ``make bench`` builds the bench with Verilator and runs
+all ten. ``make bench-full-hd`` runs two 1920 x 1080 frames against the model, outside the sign-off bench.
+
+Sign-off checks
+---------------
+
+``signoff run signoff/ccm.toml --only lock,design,bench,mutants`` is part of CI. Coverage is run with it once
+the RTL is frozen. The results of each landing are in ``runs/``.
