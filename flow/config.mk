@@ -1,0 +1,51 @@
+export DESIGN_NAME = ccm
+export DESIGN_NICKNAME = ccm
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(CCM_PLATFORM_DIR)
+
+export VERILOG_FILES = $(CCM_RTL_FILES)
+export SDC_FILE = $(CCM_ROOT)/constraints/ccm_func.sdc
+
+# the flow times scan shift with func, so scan_en and test_mode stay free
+export CCM_SCAN_FREE = 1
+export CCM_FLOW_DIR = $(CCM_ROOT)/flow
+
+# corners
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_GDS = $(MACRO_GDS)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ADDITIONAL_LIBS = $(MACRO_SLOW_LIBS)
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+
+# floorplan
+export CCM_UTILIZATION = 52
+export CCM_ASPECT_RATIO = 2
+export PRE_FLOORPLAN_TCL = $(CCM_FLOW_DIR)/outline.tcl
+
+# macros, keep-outs and pins are placed in FOOTPRINT_TCL, which also stops the flow's own
+# pin placer from moving the pins after global placement
+export FOOTPRINT_TCL = $(CCM_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(CCM_FLOW_DIR)/scan_replace.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MACRO_PLACE_HALO = 10 10
+export MACRO_ROWS_HALO_X = 10
+export MACRO_ROWS_HALO_Y = 10
+export PDN_TCL = $(CCM_FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(CCM_FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(CCM_FLOW_DIR)/place_checks.tcl
+export CCM_SCAN_CHAINS = 9
+export CCM_SCAN_HCLK_CHAIN = 8
+
+# clock tree, for the later stages: the kit's fanout limit of 8 binds the tree too
+export HOLD_SLACK_MARGIN = 0.03
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100

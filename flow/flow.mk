@@ -1,0 +1,112 @@
+CCM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(CCM_ROOT)/build/flow
+FLOW_VARIANT ?= base
+NUM_CORES ?= 4
+CCM_RTL_FILES ?= $(sort $(wildcard $(CCM_ROOT)/rtl/*.sv))
+
+CCM_PLATFORM_DIR = $(FLOW_WORK)/platform
+CCM_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+CCM_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ccm/$(FLOW_VARIANT)
+CCM_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/ccm/$(FLOW_VARIANT)
+CCM_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
+CCM_TOOL_CONFIG = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane
+CCM_SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+
+CCM_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CCM_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(NUM_CORES) CCM_ROOT=$(CCM_ROOT) CCM_PLATFORM_DIR=$(CCM_PLATFORM_DIR) \
+  CCM_RTL_FILES="$(CCM_RTL_FILES)"
+
+CCM_PLATFORM_INPUTS = $(CCM_ROOT)/flow/setup/make_platform.py $(CCM_KIT)/config.mk $(CCM_KIT)/setRC.tcl \
+  $(CCM_KIT)/rcx_patterns.rules $(CCM_KIT)/lef/sg13g2_tech.lef $(CCM_KIT)/lef/sg13g2_stdcell.lef \
+  $(CCM_TOOL_CONFIG)/config.tcl $(CCM_TOOL_CONFIG)/sg13g2_stdcell/config.tcl \
+  $(CCM_TOOL_CONFIG)/sg13g2_stdcell/tracks.info $(CCM_TOOL_CONFIG)/sg13g2_stdcell/synth_exclude.cells \
+  $(CCM_TOOL_CONFIG)/sg13g2_stdcell/pnr_exclude.cells
+CCM_SYNTH_INPUTS = $(CCM_STAMPS)/platform $(CCM_RTL_FILES) $(CCM_ROOT)/flow/config.mk \
+  $(CCM_ROOT)/constraints/ccm_func.sdc
+CCM_FLOORPLAN_INPUTS = $(CCM_STAMPS)/synth $(CCM_ROOT)/flow/config.mk \
+  $(addprefix $(CCM_ROOT)/flow/,plan.tcl outline.tcl floorplan.tcl pins.tcl scan_replace.tcl pdn.tcl)
+CCM_PLACE_INPUTS = $(CCM_STAMPS)/floorplan $(CCM_ROOT)/flow/config.mk $(CCM_ROOT)/flow/plan.tcl \
+  $(CCM_ROOT)/flow/scan_stitch.tcl $(CCM_ROOT)/flow/place_checks.tcl
+CCM_GRT_INPUTS = $(CCM_STAMPS)/place $(CCM_ROOT)/flow/plan.tcl $(CCM_ROOT)/flow/grt.tcl
+
+# settings given on the command line count as inputs, the thread count aside
+CCM_SETTINGS = $(filter-out NUM_CORES=%,$(MAKEOVERRIDES))
+
+# A stage runs when the digest of its inputs (file contents, the previous stage's record and
+# the settings) differs from the one its last good run stored, or when its result is missing
+# or was changed since, whatever the file dates say. The record holds both digests, so a
+# stage that gives the same result again leaves the later stages as they are.
+# $(1) stage, $(2) inputs, $(3) result, $(4) commands
+define ccm_stage
+	@mkdir -p $(CCM_STAMPS)
+	@key=$$( { sha256sum $(2); echo '$(CCM_SETTINGS)'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $@ ] && [ -f $(3) ] && [ "$$(cat $@)" = "$$key $$(sha256sum < $(3) | cut -c1-64)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $@; \
+	  start=$$(date +%s); \
+	  $(4); \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  echo "$$key $$(sha256sum < $(3) | cut -c1-64)" > $@; \
+	fi
+endef
+
+CCM_STAGE_STAMPS = $(addprefix $(CCM_STAMPS)/,platform synth floorplan place grt)
+$(CCM_STAGE_STAMPS): SHELL := /bin/bash
+$(CCM_STAGE_STAMPS): .SHELLFLAGS := -eo pipefail -c
+
+.PHONY: platform synth floorplan place grt ccm-flow-force
+platform: $(CCM_STAMPS)/platform
+synth: $(CCM_STAMPS)/synth
+floorplan: $(CCM_STAMPS)/floorplan
+place: $(CCM_STAMPS)/place
+grt: $(CCM_STAMPS)/grt
+
+$(CCM_STAMPS)/platform: ccm-flow-force
+	$(call ccm_stage,platform,$(CCM_PLATFORM_INPUTS),$(CCM_PLATFORM_DIR)/config.mk,\
+	  python3 $(CCM_ROOT)/flow/setup/make_platform.py --out $(CCM_PLATFORM_DIR) $(addprefix --macro ,$(CCM_SRAM_MASTERS)))
+
+$(CCM_STAMPS)/synth: $(CCM_STAMPS)/platform ccm-flow-force
+	@test -n "$(CCM_RTL_FILES)" || { echo "synth: no RTL files"; exit 1; }
+	$(call ccm_stage,synth,$(CCM_SYNTH_INPUTS),$(CCM_RESULTS)/1_synth.odb,\
+	  $(CCM_ORFS) clean_synth && $(CCM_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+
+$(CCM_STAMPS)/floorplan: $(CCM_STAMPS)/synth ccm-flow-force
+	$(call ccm_stage,floorplan,$(CCM_FLOORPLAN_INPUTS),$(CCM_RESULTS)/2_floorplan.odb,\
+	  $(CCM_ORFS) clean_floorplan && $(CCM_ORFS) do-floorplan)
+
+$(CCM_STAMPS)/place: $(CCM_STAMPS)/floorplan ccm-flow-force
+	$(call ccm_stage,place,$(CCM_PLACE_INPUTS),$(CCM_RESULTS)/3_place.odb,\
+	  $(CCM_ORFS) clean_place && $(CCM_ORFS) do-place)
+
+$(CCM_STAMPS)/grt: $(CCM_STAMPS)/place ccm-flow-force
+	$(call ccm_stage,grt,$(CCM_GRT_INPUTS),$(CCM_REPORTS)/congestion_summary.txt,\
+	  $(CCM_ORFS) run RUN_SCRIPT=$(CCM_ROOT)/flow/grt.tcl RUN_LOG_NAME_STEM=3_9_congestion)
+
+ccm-flow-force:
+
+# floorplan and scan targets on the floorplan and the placed database
+CCM_CHECK = python3 $(CCM_ROOT)/scripts/check_floorplan.py \
+  --config $(CCM_ROOT)/flow/config.mk $(CCM_PLATFORM_DIR)/config.mk \
+  --floorplan $(CCM_RESULTS)/2_1_floorplan.odb
+
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: place
+	$(CCM_CHECK) --placed $(CCM_RESULTS)/3_place.odb
+
+# the check must fail a placed database with one macro turned over and one port on the
+# wrong edge, and name both
+check-floorplan-bad: place
+	@mkdir -p $(CCM_RESULTS)/bad
+	CCM_GOOD_ODB=$(CCM_RESULTS)/3_place.odb CCM_BAD_ODB=$(CCM_RESULTS)/bad/3_place.odb \
+	  openroad -no_init -no_splash -exit -threads 1 $(CCM_ROOT)/tests/cases/floorplan_bad.tcl > $(CCM_RESULTS)/bad/edit.log
+	@set +e; $(CCM_CHECK) --placed $(CCM_RESULTS)/bad/3_place.odb > $(CCM_RESULTS)/bad/check.log; status=$$?; \
+	cat $(CCM_RESULTS)/bad/check.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL macro u_gg' $(CCM_RESULTS)/bad/check.log \
+	  && grep -q '^FAIL every port on its edge.*pix_in_valid' $(CCM_RESULTS)/bad/check.log; then \
+	  echo "check-floorplan-bad: the check failed the bad database on both edits, as it must"; \
+	else \
+	  echo "check-floorplan-bad: the check did not fail the bad database as expected (exit $$status)"; exit 1; \
+	fi

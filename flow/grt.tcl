@@ -1,0 +1,150 @@
+# global route of the placed design, to judge congestion before the clock tree
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+source $::env(CCM_FLOW_DIR)/plan.tcl
+source $::env(FASTROUTE_TCL)
+
+set log $::env(REPORTS_DIR)/congestion_place.log
+set markers $::env(REPORTS_DIR)/congestion_place.rpt
+tee -file $log [list global_route -congestion_report_file $markers -allow_congestion -verbose]
+
+proc ccm_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# overflow per layer, from the router's final table
+set overflow 0
+set table {}
+set input [open $log]
+while {[gets $input line] >= 0} {
+  if {[regexp {^(Metal\d|TopMetal\d|Total)\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> layer count]} {
+    dict set table $layer $count
+  }
+}
+close $input
+if {![dict exists $table Total]} {
+  utl::error FLW 60 "no congestion table in $log"
+}
+set overflow [dict get $table Total]
+
+# overflow markers inside each opening of the statistics channel
+proc ccm_inside {box x y} {
+  lassign $box x0 y0 x1 y1
+  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+set openings [ccm_channel_openings]
+dict for {label box} $openings {
+  dict set marked $label 0
+}
+if {[file exists $markers]} {
+  set input [open $markers]
+  while {[gets $input line] >= 0} {
+    if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+      set x [expr {($x0 + $x1) / 2.0}]
+      set y [expr {($y0 + $y1) / 2.0}]
+      dict for {label box} $openings {
+        if {[ccm_inside $box $x $y]} {
+          dict incr marked $label
+        }
+      }
+    }
+  }
+  close $input
+}
+
+# nets whose route guides cross each opening's cut line, against the tracks there
+lassign [ccm_macro_box u_gg] gg_x0 gg_y0 gg_x1 gg_y1
+lassign [ccm_macro_box u_sa] sa_x0 sa_y0 sa_x1 sa_y1
+lassign [ccm_macro_box u_wc] wc_x0 wc_y0 wc_x1 wc_y1
+set cuts [list west [list x $gg_x0 $gg_y1 $sa_y0] street [list y $sa_y1 $sa_x1 $wc_x0]]
+dict for {label cut} $cuts {
+  dict set crossing $label 0
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  dict for {label cut} $cuts {
+    lassign $cut axis at low high
+    foreach guide [$net getGuides] {
+      lassign [ccm_box_um [$guide getBox]] x0 y0 x1 y1
+      if {$axis eq "x"} {
+        set hit [expr {$x0 < $at && $x1 > $at && $y1 > $low && $y0 < $high}]
+      } else {
+        set hit [expr {$y0 < $at && $y1 > $at && $x1 > $low && $x0 < $high}]
+      }
+      if {$hit} {
+        dict incr crossing $label
+        break
+      }
+    }
+  }
+}
+set tracks [dict create \
+  west [expr {int(($sa_y0 - $gg_y1) / 0.42) * 2}] \
+  street [expr {int(($wc_x0 - $sa_x1) / 0.48) * 2}]]
+
+# matrix tables: both copies sit at the table-read stage, so the copy from each shadow
+# entry to its active entry stays short
+set tables {shadow *shadow_value* active *active_value*}
+dict for {label pattern} $tables {
+  dict set table_box $label {}
+}
+set copies {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  dict for {label pattern} $tables {
+    if {[string match $pattern $name] && [$inst findITerm D] ne "NULL"} {
+      lassign [ccm_box_um [$inst getBBox]] x0 y0 x1 y1
+      set box [dict get $table_box $label]
+      if {$box eq {}} {
+        set box [list $x0 $y0 $x1 $y1]
+      } else {
+        lassign $box bx0 by0 bx1 by1
+        set box [list [expr {min($bx0, $x0)}] [expr {min($by0, $y0)}] [expr {max($bx1, $x1)}] [expr {max($by1, $y1)}]]
+      }
+      dict set table_box $label $box
+      if {$label eq "active"} {
+        set source [[$inst findITerm D] getNet]
+        set driver [expr {$source eq "NULL" ? "NULL" : [ccm_driver $source]}]
+        if {$driver ne "NULL" && [string match [dict get $tables shadow] [[$driver getInst] getName]]} {
+          lassign [ccm_box_um [[$driver getInst] getBBox]] sx0 sy0 sx1 sy1
+          lappend copies [expr {abs($sx0 - $x0) + abs($sy0 - $y0)}]
+        }
+      }
+    }
+  }
+}
+
+estimate_parasitics -global_routing
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+
+set summary [open $::env(REPORTS_DIR)/congestion_summary.txt w]
+foreach channel [list stdout $summary] {
+  puts $channel "overflow_total $overflow"
+  dict for {layer count} $table {
+    puts $channel "overflow_$layer $count"
+  }
+  dict for {label count} $marked {
+    puts $channel "opening_${label}_overflow_markers $count"
+    puts $channel "opening_${label}_nets [dict get $crossing $label]"
+    puts $channel "opening_${label}_tracks [dict get $tracks $label]"
+  }
+  dict for {label box} $table_box {
+    puts $channel "table_${label}_box_um $box"
+  }
+  if {[llength $copies]} {
+    puts $channel [format "table_copy_nets %d mean_um %.1f max_um %.1f" [llength $copies] \
+      [expr {[tcl::mathop::+ {*}$copies] / [llength $copies]}] [tcl::mathfunc::max {*}$copies]]
+  }
+  puts $channel [format "setup_slack_ns %.3f" [sta::time_sta_ui $setup]]
+  puts $channel [format "hold_slack_ns %.3f" [sta::time_sta_ui $hold]]
+}
+close $summary

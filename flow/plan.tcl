@@ -1,0 +1,81 @@
+# floorplan data and queries shared by the floorplan, pin, grid and routing scripts
+
+set ::ccm_macros {
+  u_cg0 RM_IHPSG13_1P_512x64_c2_bm_bist
+  u_cg1 RM_IHPSG13_1P_512x64_c2_bm_bist
+  u_gg RM_IHPSG13_1P_64x64_c2_bm_bist
+  u_wc RM_IHPSG13_1P_64x64_c2_bm_bist
+  u_sa RM_IHPSG13_1P_64x64_c2_bm_bist
+  u_sb RM_IHPSG13_1P_64x64_c2_bm_bist
+  u_bsr RM_IHPSG13_1P_64x64_c2_bm_bist
+  u_zt RM_IHPSG13_1P_512x16_c2_bm_bist
+}
+
+# ports by edge, in the order they are placed along it
+set ::ccm_edges {
+  west {clk rst_n pix_in_valid pix_in_sof pix_in_eol pix_in_rgb*}
+  east {pix_out_valid pix_out_sof pix_out_eol pix_out_rgb*}
+  north {hclk hresetn hsel haddr* htrans* hwrite hsize* hready hwdata* hreadyout hresp hrdata* irq}
+  south {bist_en bist_sel* bist_addr* bist_men bist_wen bist_ren bist_din* bist_bm* bist_dout* test_mode scan_en scan_in* scan_out*}
+}
+
+proc ccm_um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc ccm_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc ccm_box_um {box} {
+  return [list [ccm_um [$box xMin]] [ccm_um [$box yMin]] [ccm_um [$box xMax]] [ccm_um [$box yMax]]]
+}
+
+proc ccm_core {} {
+  return [ccm_box_um [[ord::get_db_block] getCoreArea]]
+}
+
+proc ccm_die {} {
+  return [ccm_box_um [[ord::get_db_block] getDieArea]]
+}
+
+# the one instance of MASTER whose hierarchical name has a step called NAME,
+# since the wrappers put the macro a level or two below the plan's name
+proc ccm_macro {name} {
+  set master [dict get $::ccm_macros $name]
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    if {[regexp "(^|\[./\\\\\])${name}(\[./\\\\\]|$)" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 10 "expected one $master under $name, found [llength $found]: [lmap inst $found {$inst getName}]"
+  }
+  return [lindex $found 0]
+}
+
+proc ccm_macro_box {name} {
+  return [ccm_box_um [[ccm_macro $name] getBBox]]
+}
+
+proc ccm_master_size {name} {
+  set master [[ord::get_db] findMaster [dict get $::ccm_macros $name]]
+  return [list [ccm_um [$master getWidth]] [ccm_um [$master getHeight]]]
+}
+
+# the two openings of the statistics channel: its west mouth and the street between
+# the strips of South 1 and South 2, from the channel up to the middle band
+proc ccm_channel_openings {} {
+  lassign [ccm_macro_box u_gg] gg_x0 gg_y0 gg_x1 gg_y1
+  lassign [ccm_macro_box u_wc] wc_x0 wc_y0 wc_x1 wc_y1
+  lassign [ccm_macro_box u_sa] sa_x0 sa_y0 sa_x1 sa_y1
+  lassign [ccm_macro_box u_bsr] bsr_x0 bsr_y0 bsr_x1 bsr_y1
+  set depth 40.0
+  return [list \
+    west [list [expr {$gg_x0 - $depth}] $gg_y1 $gg_x0 $sa_y0] \
+    street [list $gg_x1 $sa_y0 $wc_x0 [expr {$bsr_y1 + $depth}]]]
+}
