@@ -5,6 +5,8 @@ export TMPDIR := /tmp
 include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
+include tests/reset_x/reset_x.mk
+include tests/scan/scan.mk
 
 SIGNOFF_OUT = build/signoff
 PLACED_ODB = $(CCM_RESULTS)/3_place.odb
@@ -12,10 +14,10 @@ PLACED_ODB = $(CCM_RESULTS)/3_place.odb
 .PHONY: all test function early signoff
 
 # every result from committed files, through placement
-all: model-test bench place check-floorplan check-floorplan-bad check-placed check-placed-bad early picture
+all: model-test reset-x reset-x-bad bench place check-floorplan check-floorplan-bad check-placed check-placed-bad scan-shift scan-shift-bad early picture
 
 # the test command of CI
-test: model-test function place early check-floorplan check-floorplan-bad check-placed check-placed-bad
+test: model-test reset-x reset-x-bad function place early check-floorplan check-floorplan-bad check-placed check-placed-bad scan-shift scan-shift-bad
 
 function:
 	signoff run signoff/ccm.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/function
@@ -46,3 +48,4 @@ check-placed-bad: place
 .PHONY: picture
 picture: place
 	openroad -python -no_init -exit scripts/layout_picture.py $(PLACED_ODB) doc/ccm_placed.png --width 900
+scan-netlist: place

@@ -26,6 +26,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 # floorplan
 export CCM_UTILIZATION = 52
 export CCM_ASPECT_RATIO = 2
+export CCM_STREET_UM ?= 40
+export CCM_CHANNEL_UM ?= 110
 export PRE_FLOORPLAN_TCL = $(CCM_FLOW_DIR)/outline.tcl
 
 # macros, keep-outs and pins are placed in FOOTPRINT_TCL, which also stops the flow's own

@@ -3,8 +3,8 @@ source $::env(CCM_FLOW_DIR)/plan.tcl
 lassign [ccm_core] core_x0 core_y0 core_x1 core_y1
 lassign [ccm_master_size u_cg0] grid_width grid_height
 lassign [ccm_master_size u_gg] row_width row_height
-set street 40.0
-set channel 110.0
+set street $::env(CCM_STREET_UM)
+set channel $::env(CCM_CHANNEL_UM)
 set north_gap 20.0
 
 # the SRAM pins sit off any track pitch, so each macro is put on the site grid instead,

@@ -7,7 +7,10 @@ source $::env(FASTROUTE_TCL)
 
 set log $::env(REPORTS_DIR)/congestion_place.log
 set markers $::env(REPORTS_DIR)/congestion_place.rpt
-tee -file $log [list global_route -congestion_report_file $markers -allow_congestion -verbose]
+
+# ten rounds of rip-up show where the design overflows; on this floorplan each round
+# takes about two minutes, so the stock fifty would take well over an hour
+tee -file $log [list global_route -congestion_report_file $markers -allow_congestion -congestion_iterations 10 -verbose]
 
 proc ccm_driver {net} {
   foreach iterm [$net getITerms] {

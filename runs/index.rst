@@ -1,0 +1,25 @@
+Runs
+====
+
+Each run that decided something has a record. Figures are at the slow corner with ideal clocks unless the
+record says otherwise.
+
+=== ========================== ======== ============== ======== ========= ======== ======== ===== ===========
+No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold     Overflow DRC   Cell area
+                                                                          (ns)                    (um2)
+=== ========================== ======== ============== ======== ========= ======== ======== ===== ===========
+01  first synthesis, 4 to 12   59b045b  synthesis      \-       \-        \-       \-       \-    \-
+    matrices
+02  bench, 97-line frames      f2a7f66  RTL bench      \-       \-        \-       \-       \-    \-
+03  first placement            59b045b  placement      -0.20    -0.55     -0.56    \-       \-    594,963
+04  first global route         59b045b  global route   -1.84    \-        -0.52    14,779   \-    594,963
+04a adjustment 0.3             59b045b  global route   -2.01    -96.4     \-       13,666   \-    594,963
+04b channel 160, street 60     59b045b  global route   -0.32    -13.74    \-       stopped  \-    \-
+=== ========================== ======== ============== ======== ========= ======== ======== ===== ===========
+
+Records:
+
+- :doc:`01-first-synthesis`
+- :doc:`02-bench-97-lines`
+- :doc:`03-first-placement`
+- :doc:`04-global-route`
