@@ -44,4 +44,26 @@ Sign-off checks
 ---------------
 
 ``signoff run signoff/ccm.toml --only lock,design,bench,mutants`` is part of CI. Coverage is run with it once
-the RTL is frozen. The results of each landing are in ``runs/``.
+the RTL is frozen, and was run on commit 4caf5a1: lines 99.9%, branches 99.9%, 30 of 30 mutants caught and 18
+of 20 in control logic. The two survivors change nothing that the specification defines at the ports: one
+drops a fetched word only after a line shorter than 8 pixels, whose pixels are unspecified, and one shifts a
+pixel counter before the first start of frame, whose pixels use the default position either way.
+
+Own checks
+----------
+
+============================ ===================================================================
+Check                        Content
+============================ ===================================================================
+``make reset-x``             Icarus, four-state: no control output unknown from reset on, and
+                             every pixel passed through unchanged after reset
+``make scan-shift``          Verilator on the placed netlist: each chain returns its pattern
+                             after exactly its traced length, with both clocks and with each alone
+``make check-floorplan``     the placed database against the floorplan and scan targets
+``make check-placed``        legal placement, macros apart and on grid, every supply pin connected
+============================ ===================================================================
+
+Each has a ``-bad`` target that plants a fault in a copy and passes only if the check fails on it. Icarus
+cannot parse the RTL's concurrent assertions, so the reset check runs on a copy without them, with
+explicit casts added where Icarus rejects a conditional of two enumeration constants. The check is weaker
+than a gate-level X check, because Icarus takes the else branch of ``if (X)``.

@@ -67,6 +67,8 @@ module ccm #(
   logic [5:0]  stats_bsr_addr;
   logic        stats_bsr_grant;
   logic [63:0] bsr_rdata;
+  logic        stats_bsr_field;
+  logic [19:0] stats_bsr_sum;
 
   // statistics outputs
   logic        stats_commit_ack;
@@ -177,6 +179,8 @@ module ccm #(
     .bist_din        (port_din),
     .bist_bm         (port_bm),
     .bsr_rdata       (bsr_rdata),
+    .stats_bsr_field (stats_bsr_field),
+    .stats_bsr_sum   (stats_bsr_sum),
     .sof_accept      (sof_accept),
     .prev_complete   (prev_complete),
     .active_width    (active_width),
@@ -211,7 +215,8 @@ module ccm #(
     .stats_bsr_req    (stats_bsr_req),
     .stats_bsr_addr   (stats_bsr_addr),
     .stats_bsr_grant  (stats_bsr_grant),
-    .bsr_rdata        (bsr_rdata),
+    .stats_bsr_field  (stats_bsr_field),
+    .stats_bsr_sum    (stats_bsr_sum),
     .shadow_width     (shadow_width),
     .shadow_height    (shadow_height),
     .shadow_eps       (shadow_eps),

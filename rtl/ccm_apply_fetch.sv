@@ -401,16 +401,64 @@ module ccm_apply_fetch (
     end
   end
 
-  // grid port, the fetch read has priority over the statistics write
-  assign gw_ack = gw_req && !read_valid;
-  assign cg0_men = read_valid || (gw_req && !gw_odd);
-  assign cg1_men = read_valid || (gw_req && gw_odd);
-  assign grid_wen = gw_ack;
+  // grid write buffer
+  // The statistics unit's write is taken into a register beside the SRAMs and
+  // acknowledged from a register, so that no path runs from the channel to the SRAM
+  // pins or back. The fetch read has priority over the buffered write.
+  logic        buffer_take;
+  logic        buffer_write;
+  logic        buffer_full;
+  logic        buffer_clk;
+  logic        buffer_odd;
+  logic        buffer_upper;
+  logic [8:0]  buffer_addr;
+  logic [31:0] buffer_data;
+
+  assign buffer_take = gw_req && !buffer_full && !gw_ack;
+  assign buffer_write = buffer_full && !read_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gw_ack <= 1'b0;
+      buffer_full <= 1'b0;
+    end else begin
+      gw_ack <= buffer_take;
+      if (buffer_take)
+        buffer_full <= 1'b1;
+      else if (buffer_write)
+        buffer_full <= 1'b0;
+    end
+  end
+
+  ccm_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_take),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_odd <= 1'b0;
+      buffer_upper <= 1'b0;
+      buffer_addr <= '0;
+      buffer_data <= '0;
+    end else begin
+      buffer_odd <= gw_odd;
+      buffer_upper <= gw_upper;
+      buffer_addr <= gw_addr;
+      buffer_data <= gw_data;
+    end
+  end
+
+  assign cg0_men = read_valid || (buffer_write && !buffer_odd);
+  assign cg1_men = read_valid || (buffer_write && buffer_odd);
+  assign grid_wen = buffer_write;
   assign grid_ren = read_valid;
-  assign cg0_addr = read_valid ? read_addr0 : gw_addr;
-  assign cg1_addr = read_valid ? read_addr1 : gw_addr;
-  assign grid_din = {gw_data, gw_data};
-  assign grid_bm = gw_upper ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+  assign cg0_addr = read_valid ? read_addr0 : buffer_addr;
+  assign cg1_addr = read_valid ? read_addr1 : buffer_addr;
+  assign grid_din = {buffer_data, buffer_data};
+  assign grid_bm = buffer_upper ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
   property write_apart_from_read;
     @(posedge clk) disable iff (!rst_n)

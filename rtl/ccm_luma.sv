@@ -35,6 +35,8 @@ module ccm_luma (
   input  logic [5:0]  stats_bsr_addr,
   output logic        stats_bsr_grant,
   output logic [63:0] bsr_rdata,
+  input  logic        stats_bsr_field,
+  output logic [19:0] stats_bsr_sum,
 
   input  logic        func_enable,
   input  logic        bist_mode,
@@ -332,6 +334,9 @@ module ccm_luma (
   logic [19:0] returned_sum;
 
   assign returned_sum = return_field[1] ? bsr_rdata[51:32] : bsr_rdata[19:0];
+
+  // only the field that the statistics unit reads leaves for its channel
+  assign stats_bsr_sum = stats_bsr_field ? bsr_rdata[51:32] : bsr_rdata[19:0];
 
   ccm_clock_gate u_old_even_gate (
     .clk         (clk),

@@ -12,9 +12,8 @@ module ccm_stats (
   output logic        stats_bsr_req,
   output logic [5:0]  stats_bsr_addr,
   input  logic        stats_bsr_grant,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [63:0] bsr_rdata,
-  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        stats_bsr_field,
+  input  logic [19:0] stats_bsr_sum,
 
   input  logic [10:0] shadow_width,
   input  logic [10:0] shadow_height,
@@ -893,7 +892,7 @@ module ccm_stats (
       A_WIDTH:        a_low = 16'(block_width);
       A_STEP_X:       a_low = 16'(frame_step_x);
       A_STEP_Y:       a_low = 16'(frame_step_y);
-      A_BLOCK_SUM:    {a_upper, a_low} = 28'(pass_field ? bsr_rdata[51:32] : bsr_rdata[19:0]);
+      A_BLOCK_SUM:    {a_upper, a_low} = 28'(stats_bsr_sum);
       A_TEMP:         {a_upper, a_low} = 28'(temp);
       A_ACC:          {a_upper, a_low} = acc[27:0];
       A_LUMA:         a_low = 16'(luma_new);
@@ -1595,6 +1594,7 @@ module ccm_stats (
     end
   end
 
+  assign stats_bsr_field = pass_field;
   assign stats_commit_ack = taken;
 
   logic settings_clk;

@@ -39,8 +39,9 @@ made. What is open is listed below and in [signoff/pending](signoff/pending).
 `make` rebuilds every result from the committed files: the model's self-test, the bench, synthesis,
 floorplan and placement, the floorplan and placement checks with their bad inputs, the early sign-off run
 and the layout picture. `make test` is the test command, which CI runs through [.ci/run](.ci/run). It runs
-the model's test, `signoff` on lock, design, bench and mutants, the flow through placement, the early
-sign-off run on the placed database and the project's own checks. `make grt` adds the global route that
+the model's test, the four-state reset simulation, `signoff` on lock, design, bench and mutants, the flow
+through placement, the early sign-off run on the placed database and the project's own checks of the
+floorplan, the placement and the scan chains. `make grt` adds the global route that
 judges congestion, and `make bench-full-hd` runs two 1920 x 1080 frames against the model.
 
 | Target | Result |
@@ -51,6 +52,8 @@ judges congestion, and `make bench-full-hd` runs two 1920 x 1080 frames against 
 | `make check-floorplan`, `make check-floorplan-bad` | the placed design against the plan, and the same check failing on a bad copy |
 | `make check-placed`, `make check-placed-bad` | placement legality and supply connection, and the same on a bad copy |
 | `make early` | `signoff run --early` on the placed database |
+| `make reset-x`, `make reset-x-bad` | four-state simulation in Icarus: no control output unknown after reset, and the same failing on faulty copies |
+| `make scan-shift`, `make scan-shift-bad` | a shift through all nine chains of the placed netlist, and the same failing on a broken chain |
 
 Each flow stage reruns when the content of its inputs changes. `build/` may be a link to a cache folder.
 
