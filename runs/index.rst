@@ -15,6 +15,10 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
 04  first global route         59b045b  global route   -1.84    \-        -0.52    14,779   \-    594,963
 04a adjustment 0.3             59b045b  global route   -2.01    -96.4     \-       13,666   \-    594,963
 04b channel 160, street 60     59b045b  global route   -0.32    -13.74    \-       stopped  \-    \-
+05  buffered grid writes       b33d460  placement      0.00     0.00      \-       \-       \-    601,245
+05  buffered grid writes       b33d460  global route   -2.14    \-        -0.55    13,374   \-    601,245
+05a statistics fence           b33d460  placement      -4.15    -155.94   \-       \-       \-    \-
+05a statistics fence           b33d460  global route   -5.62    \-        -0.42    49,459   \-    \-
 === ========================== ======== ============== ======== ========= ======== ======== ===== ===========
 
 Records:
@@ -23,3 +27,4 @@ Records:
 - :doc:`02-bench-97-lines`
 - :doc:`03-first-placement`
 - :doc:`04-global-route`
+- :doc:`05-buffered-grid-writes`

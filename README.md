@@ -11,7 +11,7 @@ registers are in [doc/interface.rst](doc/interface.rst), and the plan's review i
 
 ![Placed layout](doc/ccm_placed.png)
 
-The placed layout of commit 59b045b (`make picture`): SRAMs dark, apply unit red, statistics blue, luma
+The placed layout of commit b33d460 (`make picture`): SRAMs dark, apply unit red, statistics blue, luma
 yellow, control violet, AHB slave pink, BIST green; cells that synthesis left without a unit name grey.
 
 **The block is not signed off.** It has been placed but not routed, and no full `signoff` run has been
@@ -21,18 +21,18 @@ made. What is open is listed below and in [signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 1 pixel per cycle | 1.0 pixel per cycle | bench `workload`, commit 59b045b |
-| Pixel latency | at most 13 cycles, constant | 11 cycles in every run, spread 0 | bench, commit 59b045b |
-| Core clock, placed | 115 MHz at slow, WNS within 5% of the period (-0.43 ns) | WNS -0.20 ns, TNS -0.55 ns, ideal clocks | `make place`, commit 59b045b |
-| Size | about 31,000 cells | 33,840 logic cells without buffers, `NUM_MATRICES` = 4 | `make synth`, [runs/01](runs/01-first-synthesis.rst) |
-| Outline | 2:1, 52% utilization | core 2104.3 x 1054.6 um, 51.9% at floorplan | `make check-floorplan`, commit 59b045b |
-| Channel openings (R6) | no global-route overflow | overflow at both openings, 14,892 in all | [runs/04](runs/04-global-route.rst) |
+| Throughput | at least 1 pixel per cycle | 1.0 pixel per cycle | bench `workload`, commit b33d460 |
+| Pixel latency | at most 13 cycles, constant | 11 cycles in every run, spread 0 | bench, commit b33d460 |
+| Core clock, placed | 115 MHz at slow, WNS within 5% of the period (-0.43 ns) | WNS 0.00 ns, TNS 0.00 ns, ideal clocks | `make place`, commit b33d460, [runs/05](runs/05-buffered-grid-writes.rst) |
+| Size | about 31,000 cells | 33,883 logic cells without buffers, `NUM_MATRICES` = 4 (33,840 at the first synthesis) | `make synth`, commit b33d460, [runs/01](runs/01-first-synthesis.rst) |
+| Outline | 2:1, 52% utilization | core 2104.3 x 1054.6 um, 51.9% at floorplan | `make check-floorplan`, commit b33d460 |
+| Channel openings (R6) | no global-route overflow | overflow at both openings, 13,374 in all | `make grt`, commit b33d460, [runs/05](runs/05-buffered-grid-writes.rst) |
 | Setup and hold at sign-off | no negative slack, every mode and corner | not run (no routed layout) | |
 | Static IR drop | at most 2% per rail | not run | |
 | RC correlation | unit R and C within 5%, path delay within 10% | not run | |
 | Stage margins | drift within each stage's margin | not run | |
-| Bench, coverage, mutants | `signoff` bars | pass; lines 99.9%, branches 99.9%, mutants 30 of 30 and 18 of 20 in control | `signoff --only lock,design,bench,mutants,coverage`, commit 4caf5a1 |
-| Constraints | `signoff` early run | lock, sdc, constrained and exceptions pass | `make early`, commit 59b045b |
+| Bench, coverage, mutants | `signoff` bars | pass; lines 99.9%, branches 99.9%, mutants 30 of 30 and 18 of 20 in control | `signoff --only lock,design,bench,mutants,coverage`, commit b33d460 |
+| Constraints | `signoff` early run | sdc, constrained and exceptions pass | `make early` in CI, commit b33d460 |
 
 ## Building
 
@@ -72,7 +72,8 @@ scan stitching and placement within the timing target, CI.
 Open:
 
 - Global routing of the first floorplan overflows, at both openings of the statistics channel and over the
-  South 2 and South 3 strips ([runs/04](runs/04-global-route.rst)), so the block has not been routed.
+  South 2 and South 3 strips ([runs/04](runs/04-global-route.rst), [runs/05](runs/05-buffered-grid-writes.rst)),
+  so the block has not been routed. A fence for the statistics unit made it worse and was not kept.
 - Clock trees, routing, GDS, the full `signoff` run, RC correlation, stage margins, static IR drop and the
   hand-off views.
 - The locked limit `cells = 62000` is twice the specification's planned size ([signoff/pending](signoff/pending)).
