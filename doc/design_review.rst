@@ -67,8 +67,8 @@ S2    serious  After ``hresetn`` alone the core could       After ``hresetn`` th
                next transfer's fields and answer it OKAY,   and the core copies the held fields when it
                so the new write was lost.                   accepts a request.
 S3    serious  ``rst_n`` asserted the core-reset view       ``rst_n`` sets a capture flag, which reaches  ``reset_core``, the
-               asynchronously inside the ``hclk`` logic, so the ``hclk`` logic only through a two-stage  crossings check
-               its registers could take it in different     synchronizer.
+               asynchronously inside the ``hclk`` logic,    the ``hclk`` logic only through a two-stage   crossings check
+               so its registers could take it in different  synchronizer.
                cycles and hang the bus.
 S4    serious  Frames that end early have no flush, so a    A start of frame after an incomplete frame    ``errors``
                commit that corrects the frame size was      discards its statistics and takes the

@@ -88,25 +88,25 @@ AHB access waits a bounded number of cycles.
 Registers
 ---------
 
-======= ================== ====== ======= ================================================================
-Offset  Register           Access Reset   Fields
-======= ================== ====== ======= ================================================================
-0x000   CTRL               RW     0       bit 0 COMMIT: writing 1 requests a commit, reads 1 while pending
-0x004   STATUS             RW1C   0       bit 0 FRAME_DONE, bit 1 FRAME_ERROR, bit 2 COMMIT_TAKEN
-0x008   IRQ_ENABLE         RW     0       bits 2:0 enable the STATUS bits onto ``irq``
-0x00C   FRAME_SIZE         RW     1920,   bits 10:0 width W, bits 26:16 height H
+======= ================== ====== ========= ================================================================
+Offset  Register           Access Reset     Fields
+======= ================== ====== ========= ================================================================
+0x000   CTRL               RW     0         bit 0 COMMIT: writing 1 requests a commit, reads 1 while pending
+0x004   STATUS             RW1C   0         bit 0 FRAME_DONE, bit 1 FRAME_ERROR, bit 2 COMMIT_TAKEN
+0x008   IRQ_ENABLE         RW     0         bits 2:0 enable the STATUS bits onto ``irq``
+0x00C   FRAME_SIZE         RW     1920,     bits 10:0 width W, bits 26:16 height H
                                   1080
-0x010   REGULARIZATION     RW     0       bits 15:0 eps
-0x014   ZONE_STEP          RW     0       bits 13:0 sx, bits 29:16 sy, unsigned 2.12
-0x018   DEFAULT_POSITION   RW     0       bits 11:0 position, unsigned 4.8
-0x01C   CORE_STATUS        RO             bit 0 coefficient-valid state of the current frame,
-                                          bit 1 zone table committed, bit 2 BIST active,
-                                          bits 11:8 NUM_MATRICES
-0x100   MATRIX             RW     identity coefficient k of matrix m at 0x100 + 0x40 m + 4 k,
-                                          k = 3 row + column, bits 11:0 signed with 8 fraction bits
-0x800   ZONE               RW     random  zone z (0 to 143) of the firmware bank at 0x800 + 4 z,
-                                          bits 15:0 unsigned 4.12
-======= ================== ====== ======= ================================================================
+0x010   REGULARIZATION     RW     0         bits 15:0 eps
+0x014   ZONE_STEP          RW     0         bits 13:0 sx, bits 29:16 sy, unsigned 2.12
+0x018   DEFAULT_POSITION   RW     0         bits 11:0 position, unsigned 4.8
+0x01C   CORE_STATUS        RO               bit 0 coefficient-valid state of the current frame,
+                                            bit 1 zone table committed, bit 2 BIST active,
+                                            bits 11:8 NUM_MATRICES
+0x100   MATRIX             RW     identity  coefficient k of matrix m at 0x100 + 0x40 m + 4 k,
+                                            k = 3 row + column, bits 11:0 signed with 8 fraction bits
+0x800   ZONE               RW     random    zone z (0 to 143) of the firmware bank at 0x800 + 4 z,
+                                            bits 15:0 unsigned 4.12
+======= ================== ====== ========= ================================================================
 
 Unused bits read 0 and writes to them are ignored. Reads of shadow registers, the matrix table and the zone
 table return the shadow values and the firmware bank. ``STATUS`` and ``IRQ_ENABLE`` are on ``hclk`` and are

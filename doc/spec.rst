@@ -111,7 +111,7 @@ Rows are limited at 8 in the same way. The guide position, unsigned 4.4, is::
 Guided filter
 ~~~~~~~~~~~~~
 
-The window of grid point (r, c) holds the points (r', c') with |r' - r| <= 1 and |c' - c| <= 1 that lie in
+The window of grid point (r, c) holds the points (r', c') with abs(r' - r) <= 1 and abs(c' - c) <= 1 that lie in
 the grid. It has n = nr nc points, where nr is 2 for r = 0 or r = GH - 1 and 3 otherwise, and nc alike for
 columns (GW >= 2 and GH >= 4, so n is 4, 6 or 9). The window sums are SI = sum I, Sp = sum p,
 SII = sum I*I and SIp = sum I*p. The slope and offset of the point, with eps from ``REGULARIZATION``, are::
@@ -298,13 +298,12 @@ asks. The port protocol is given in :doc:`interface`.
 Clocks and resets
 -----------------
 
-======= ====== ================================== ================================
-Clock   Port   Frequency                          Setup and hold uncertainty
-======= ====== ================================== ================================
-``clk`` clk    115 MHz (8.695 ns), slow 1.08 V    0.26 ns, 0.05 ns
-                125 C
-``hclk`` hclk  66 MHz (15.15 ns), asynchronous    0.45 ns, 0.05 ns
-======= ====== ================================== ================================
+======== ====== ====================================== ================================
+Clock    Port   Frequency                              Setup and hold uncertainty
+======== ====== ====================================== ================================
+``clk``  clk    115 MHz (8.695 ns), slow 1.08 V, 125 C 0.26 ns, 0.05 ns
+``hclk`` hclk   66 MHz (15.15 ns), asynchronous         0.45 ns, 0.05 ns
+======== ====== ====================================== ================================
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 25 MHz (40 ns), with ``scan_en`` and
 ``test_mode`` at 1, and at 0 in ``func``.

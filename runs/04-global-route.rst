@@ -37,16 +37,16 @@ The matrix tables (R7) met their plan. Both copies lie at the table-read stage, 
 
 Two other runs were made on the same placement or netlist, and neither is kept:
 
-============================================== ======================= ==============================
-Run                                            Total overflow          Outcome
-============================================== ======================= ==============================
-layer adjustment 0.3 on Metal2 to Metal5       13,666, WNS -2.01 ns    the adjustments are not the
-                                                                       cause
-channel 160 um, street 60 um (``CCM_CHANNEL_UM``, placement TNS -13.7 ns;  rejected
-``CCM_STREET_UM``)                             the router stopped with
-                                               GRT-0228 (edge usage
-                                               65535)
-============================================== ======================= ==============================
+=================================== ========================= ==============================
+Run                                 Result                    Outcome
+=================================== ========================= ==============================
+layer adjustment 0.3 on Metal2 to   overflow 13,666, WNS      the adjustments are not the
+Metal5                              -2.01 ns                  cause
+channel 160 um and street 60 um     placement TNS -13.7 ns,   rejected
+(``CCM_CHANNEL_UM``,                the router stopped with
+``CCM_STREET_UM``)                  GRT-0228 (edge usage
+                                    65535)
+=================================== ========================= ==============================
 
 Next. The channel needs fewer nets across the strips, not wider openings. The luma unit will select the
 20-bit sum field before the data leaves for the channel (44 nets fewer in the street), and the block-sum
