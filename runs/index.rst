@@ -19,6 +19,7 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
 05  buffered grid writes       b33d460  global route   -2.14    \-        -0.55    13,374   \-    601,245
 05a statistics fence           b33d460  placement      -4.15    -155.94   \-       \-       \-    \-
 05a statistics fence           b33d460  global route   -5.62    \-        -0.42    49,459   \-    \-
+06  stock clock tree           b33d460  clock tree     -0.60    -1.17     0.03     \-       \-    \-
 === ========================== ======== ============== ======== ========= ======== ======== ===== ===========
 
 Records:
@@ -28,3 +29,4 @@ Records:
 - :doc:`03-first-placement`
 - :doc:`04-global-route`
 - :doc:`05-buffered-grid-writes`
+- :doc:`06-stock-clock-tree`

@@ -75,7 +75,9 @@ Open:
   South 2 and South 3 strips ([runs/04](runs/04-global-route.rst), [runs/05](runs/05-buffered-grid-writes.rst)),
   so the block has not been routed. A fence for the statistics unit made it worse and was not kept.
 - Clock trees, routing, GDS, the full `signoff` run, RC correlation, stage margins, static IR drop and the
-  hand-off views.
+  hand-off views. A first tree with the flow's stock settings ([runs/06](runs/06-stock-clock-tree.rst))
+  showed 1.6 ns of skew between gated and free registers and 164 delay cells on SRAM inputs, so the designed
+  tree with the plan's SRAM clock offset comes next.
 - The locked limit `cells = 62000` is twice the specification's planned size ([signoff/pending](signoff/pending)).
 - Two mutant survivors that no port shows within the specification: a fetch word dropped only after a line
   shorter than 8 pixels, whose pixels the specification leaves unspecified, and a pixel counter step before
