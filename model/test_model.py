@@ -12,7 +12,7 @@ def arr(values):
     return np.array(values, dtype=np.int64)
 
 
-# stream helpers
+# streams and programs
 
 def frame_words(image, lengths=None):
     height = image.shape[0]
