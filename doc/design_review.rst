@@ -101,8 +101,8 @@ and the specification alone.
 ===== ======== ============================================ ============================================= ==========================
 Case  Severity Failing case                                 Fix                                           Covered by
 ===== ======== ============================================ ============================================= ==========================
-S7    serious  A 1920 x 1080 frame followed by 64 x 104     The flush is cut when the next frame's first  not yet tested (open)
-               frames: the old flush outlasts the next      block row ends, frame-done is not raised for
+S7    serious  A 1920 x 1080 frame followed by 64 x 104     The flush is cut when the next frame's first  ``sizes`` (1000 x 104,
+               frames: the old flush outlasts the next      block row ends, frame-done is not raised for  then 64 x 104)
                frame's first block row, so its statistics   the old frame, and the commit is taken then.
                never run.
 S8    serious  A 1920 x 129 frame followed by the same: a   A pass reads the block sums of its row first, ``sizes`` (136 x 120,
@@ -112,8 +112,8 @@ S8    serious  A 1920 x 129 frame followed by the same: a   A pass reads the blo
 S9    minor    The bound was derived for widths that are a  Derived from the worst width (4.6 lines at    specification
                multiple of 32, and the flush was said to    W = 65), with the true limits stated.
                end within 16 lines in every case.
-S10   medium   Firmware sets COMMIT, BIST runs, the zone    ``bist_en`` cancels a pending commit,         not yet tested (open)
-               rewrite gets ERROR, and the stale commit     ``CTRL`` writes get ERROR during BIST, and a
+S10   medium   Firmware sets COMMIT, BIST runs, the zone    ``bist_en`` cancels a pending commit,         ``ahb``; a commit sampled
+               rewrite gets ERROR, and the stale commit     ``CTRL`` writes get ERROR during BIST, and a  before BIST is not tested
                sets the coefficient-valid state from BIST   commit sampled before BIST is taken without
                patterns.                                    the zone table's committed state.
 S11   medium   A core reset returns an event toggle to 0    The toggle passes one register more than the  ``reset_core``, crossings

@@ -22,14 +22,16 @@ Run            Content                                                          
                committed for the last frame
 ``commits``    five frames, a new regularization, zone table and matrices committed    R3, S1
                for every frame
-``sizes``      64 x 104, 65 x 104, 72 x 129, 100 x 161 and a 103-line frame            R4, R9, S5, S6
+``sizes``      64 x 104, 65 x 104, 72 x 129, 100 x 161, 64 x 150, 136 x 120, a         R4, R9, S5, S6,
+               103-line frame, and a 1000 x 104 frame followed by 64 x 104 frames       S7
 ``flat``       flat frames with eps 0                                                  R10
 ``clamp``      positions beyond both clamp limits, default position 0xFFF              R8
 ``errors``     short lines and early ends, then a commit of the right size; a long     S4
                line and extra lines
 ``bist``       ``bist_en`` raised and dropped in mid-frame, BIST writes and reads of   R5
                every SRAM, recovery after a new commit
-``ahb``        register map, every ERROR case, write-1-to-clear and ``irq``
+``ahb``        register map, every ERROR case, write-1-to-clear and ``irq``, zone      S10
+               accesses across one-cycle BIST pulses, BIST while a commit is pending
 ``reset_core`` ``rst_n`` alone in mid-traffic and in mid-transfer, one-cycle reset,    R1, R2, S3
                an access in the first cycle after it
 ``reset_ahb``  ``hresetn`` alone in mid-transfer and during a waiting zone write,      R1, R2, S2

@@ -1,5 +1,5 @@
 `ifndef CCM_TB_CASE_WORDS
-`define CCM_TB_CASE_WORDS 262144
+`define CCM_TB_CASE_WORDS 524288
 `endif
 
 module ccm_tb;
@@ -367,6 +367,7 @@ module ccm_tb;
         if (!case_mode && bist_en) begin
           track_bist = 1'b1;
           track_zone_committed = 1'b0;
+          commit_written = 1'b0;
         end
         if (case_mode)
           entry = case_expectation(case_index);
@@ -1320,9 +1321,17 @@ module ccm_tb;
       case_probes.push_back(probe(case_sofs[6] - 200, PROBE_READ, 32'h2, 32'h2, "after the first bad frame"));
       case_probes.push_back(probe(case_sofs[6] + 300, PROBE_CLEAR, '0, '0, "after the first bad frame"));
       case_probes.push_back(probe(end_cycle, PROBE_READ, 32'h2, 32'h2, "after the second bad frame"));
+    end else if (name == "sizes") begin
+      if (case_sofs.size() != 20)
+        abort_run("sizes: the case no longer has twenty frames");
+      // frame 16 is the wide one, and the first block row of frame 17 cuts its flush
+      case_probes.push_back(probe(case_sofs[17] - 2300, PROBE_READ, 32'h7, 32'h7, "before the wide frame ends"));
+      case_probes.push_back(probe(case_sofs[17] - 2000, PROBE_CLEAR, '0, '0, "before the wide frame ends"));
+      case_probes.push_back(probe(case_sofs[17] + 4500, PROBE_READ, 32'h4, 32'h7,
+                                  "after the wide frame's flush was cut"));
+      case_probes.push_back(probe(end_cycle, PROBE_READ, 32'h5, 32'h7, "at the end of the case"));
     end else begin
-      case_probes.push_back(probe(end_cycle, PROBE_READ, (name == "sizes") ? 32'h7 : 32'h5, 32'h7,
-                                  "at the end of the case"));
+      case_probes.push_back(probe(end_cycle, PROBE_READ, 32'h5, 32'h7, "at the end of the case"));
     end
     if (name == "bist")
       foreach (case_windows[i])
@@ -1666,7 +1675,64 @@ module ccm_tb;
     read_core_status(3'b000, 3'b110, "after BIST");
     read_expect(zone_address(3), 32'h0, '1, "after BIST");
     zone_bist_sweep();
+    bist_cancels_commit();
     finish_run();
+  endtask
+
+  // a commit pending when BIST starts is cancelled, and the frames after BIST stay on the
+  // default position until a zone table is committed again and a complete frame has followed
+  task automatic bist_cancels_commit();
+    int changed [9] = '{224, 48, -20, 12, 270, -30, -36, 26, 290};
+
+    read_expect(STATUS_ADDR, 32'h0, '1, "before the commit that BIST cancels");
+    write_ok(DEFAULT_POSITION_ADDR, 32'h0A5);
+    program_matrix(matrices - 1, changed);
+    for (int z = 0; z < ZONES; z++)
+      write_ok(zone_address(z), 32'h0, "zone");
+    commit();
+    read_expect(CTRL_ADDR, 32'h1, '1, "before BIST");
+
+    plan_bist_window(600, 0);
+    clk_cycles(6);
+    write_expect(CTRL_ADDR, 32'h1, RESP_ERROR, "during BIST");
+    write_expect(CTRL_ADDR, 32'h0, RESP_ERROR, "during BIST");
+    read_expect(CTRL_ADDR, 32'h0, '1, "during BIST, the commit cancelled");
+    write_ok(DEFAULT_POSITION_ADDR, 32'h0C6, "during BIST, the commit cancelled");
+    read_core_status(3'b100, 3'b110, "during BIST");
+    if (bist_ops.size() < 4)
+      fail("bench: the BIST window ended before the accesses meant for it");
+    while (bist_ops.size() != 0)
+      clk_sync();
+    clk_cycles(8);
+    read_expect(CTRL_ADDR, 32'h0, '1, "after BIST");
+    read_expect(DEFAULT_POSITION_ADDR, 32'h0C6, '1, "after BIST");
+    hclk_cycles(8);
+    read_expect(STATUS_ADDR, 32'h0, '1, "after BIST cancelled the commit");
+    // bit 0 still belongs to the last frame, which began before BIST
+    read_core_status(3'b000, 3'b110, "after BIST cancelled the commit");
+
+    // two frames on the old default position, then a new commit and one more default frame
+    irq_must = -1;
+    queue_frame(5, 64, 104, 40, 1'b1);
+    queue_frame(6, 64, 104);
+    wait_stream(5, 8);
+    read_core_status(3'b000, 3'b111, "first frame after BIST");
+    wait_stream(6, 40);
+    read_core_status(3'b000, 3'b111, "second frame after BIST");
+    read_expect(STATUS_ADDR, 32'h1, 32'h7, "second frame after BIST");
+    for (int z = 0; z < ZONES; z++)
+      write_ok(zone_address(z), 32'h0, "zone");
+    commit();
+    queue_frame(7, 64, 104);
+    queue_frame(8, 64, 104, 40, 1'b1);
+    wait_commit_taken();
+    wait_stream(7, 20);
+    read_core_status(3'b010, 3'b111, "frame that takes the commit after BIST");
+    wait_stream(8, 8);
+    read_core_status(3'b011, 3'b111, "second frame after the commit");
+    stream_frames_until_done();
+    clk_cycles(2000);
+    read_expect(STATUS_ADDR, 32'h5, '1, "after the frames that follow BIST");
   endtask
 
   // a bist_en pulse of one cycle lets no BIST request through, so the zone table keeps its words

@@ -82,4 +82,4 @@ Open:
 - Two mutant survivors that no port shows within the specification: a fetch word dropped only after a line
   shorter than 8 pixels, whose pixels the specification leaves unspecified, and a pixel counter step before
   the first start of frame, whose pixels use the default position either way.
-- Review findings S7, S8 (1920-wide case) and S10 have no test yet ([doc/design_review.rst](doc/design_review.rst)).
+- Review findings without a full test ([doc/design_review.rst](doc/design_review.rst)): S8 at 1920 pixels wide, and S10 for a commit sampled by a start of frame before BIST.
