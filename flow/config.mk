@@ -47,7 +47,17 @@ export POST_DETAIL_PLACE_TCL = $(CCM_FLOW_DIR)/place_checks.tcl
 export CCM_SCAN_CHAINS = 9
 export CCM_SCAN_HCLK_CHAIN = 8
 
-# clock tree, for the later stages: the kit's fanout limit of 8 binds the tree too
-export HOLD_SLACK_MARGIN = 0.03
+# clock tree: the kit's fanout limit of 8 binds the tree too
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(CCM_FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(CCM_FLOW_DIR)/post_cts.tcl
+
+# timing is repaired in POST_CTS_TCL, once the port delays follow the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export CCM_SDC_FILE = $(CCM_ROOT)/constraints/ccm_func.sdc
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
+
+# the SRAM clock pins lead their registers by this much at the slow corner
+export CCM_SRAM_CLOCK_LEAD_NS = 0.7

@@ -30,6 +30,8 @@ CCM_FLOORPLAN_INPUTS = $(CCM_STAMPS)/synth $(CCM_ROOT)/flow/config.mk \
 CCM_PLACE_INPUTS = $(CCM_STAMPS)/floorplan $(CCM_ROOT)/flow/config.mk $(CCM_ROOT)/flow/plan.tcl \
   $(CCM_ROOT)/flow/scan_stitch.tcl $(CCM_ROOT)/flow/place_checks.tcl
 CCM_GRT_INPUTS = $(CCM_STAMPS)/place $(CCM_ROOT)/flow/plan.tcl $(CCM_ROOT)/flow/grt.tcl
+CCM_CTS_INPUTS = $(CCM_STAMPS)/place \
+  $(addprefix $(CCM_ROOT)/flow/,plan.tcl cts.tcl post_cts.tcl clock_queries.tcl cts_report.tcl)
 
 # settings given on the command line count as inputs, the thread count aside
 CCM_SETTINGS = $(filter-out NUM_CORES=%,$(MAKEOVERRIDES))
@@ -84,6 +86,17 @@ $(CCM_STAMPS)/place: $(CCM_STAMPS)/floorplan ccm-flow-force
 $(CCM_STAMPS)/grt: $(CCM_STAMPS)/place ccm-flow-force
 	$(call ccm_stage,grt,$(CCM_GRT_INPUTS),$(CCM_REPORTS)/congestion_summary.txt,\
 	  $(CCM_ORFS) run RUN_SCRIPT=$(CCM_ROOT)/flow/grt.tcl RUN_LOG_NAME_STEM=3_9_congestion)
+
+# the clock tree, with the SRAM clock offset and the repairs after it
+$(CCM_STAMPS)/cts: SHELL := /bin/bash
+$(CCM_STAMPS)/cts: .SHELLFLAGS := -eo pipefail -c
+
+.PHONY: cts
+cts: $(CCM_STAMPS)/cts
+
+$(CCM_STAMPS)/cts: $(CCM_STAMPS)/place ccm-flow-force
+	$(call ccm_stage,cts,$(CCM_CTS_INPUTS),$(CCM_RESULTS)/4_cts.odb,\
+	  $(CCM_ORFS) clean_cts && $(CCM_ORFS) do-cts)
 
 ccm-flow-force:
 

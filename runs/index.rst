@@ -20,6 +20,7 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
 05a statistics fence           b33d460  placement      -4.15    -155.94   \-       \-       \-    \-
 05a statistics fence           b33d460  global route   -5.62    \-        -0.42    49,459   \-    \-
 06  stock clock tree           b33d460  clock tree     -0.60    -1.17     0.03     \-       \-    \-
+07  designed clock tree        b33d460  clock tree     +0.048   0.00      0.050    \-       \-    \-
 === ========================== ======== ============== ======== ========= ======== ======== ===== ===========
 
 Records:
@@ -30,3 +31,4 @@ Records:
 - :doc:`04-global-route`
 - :doc:`05-buffered-grid-writes`
 - :doc:`06-stock-clock-tree`
+- :doc:`07-designed-clock-tree`

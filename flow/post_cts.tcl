@@ -1,0 +1,202 @@
+source $::env(CCM_FLOW_DIR)/clock_queries.tcl
+
+# port delays follow the built tree
+set ::clock_tree_built 1
+source $::env(CCM_SDC_FILE)
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set ::ccm_taps [ccm_free_tree_buffers clk]
+
+# Free tree nets for a clock pin at (x, y), best first for the wanted arrival, given the
+# delay from the tap's driver to the pin. Every 400 um of distance counts like 0.1 ns of
+# error. A net takes a new load only while it has room under the fanout limit of 8.
+set ::ccm_tap_room 8
+proc ccm_ranked_taps {x y wanted delay current} {
+  set ranked {}
+  foreach tap $::ccm_taps {
+    set output [ccm_output $tap]
+    set net [$output getNet]
+    set arrival [dict get $::ccm_tap_arrivals [$tap getName]]
+    if {$arrival eq "" || ($net ne $current && [llength [$net getITerms]] > $::ccm_tap_room)} {
+      continue
+    }
+    lassign [ccm_iterm_center $output] tap_x tap_y
+    lappend ranked [list [expr {abs($arrival + $delay - $wanted) + 0.00025 * (abs($tap_x - $x) + abs($tap_y - $y))}] $net]
+  }
+  return [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
+}
+
+proc ccm_best_tap {x y wanted delay current} {
+  return [lindex [ccm_ranked_taps $x $y $wanted $delay $current] 0]
+}
+
+proc ccm_move {iterm net} {
+  if {[$iterm getNet] eq $net} {
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect $net
+  return 1
+}
+
+# gated branches
+# The tree builder balances each gate's registers against the free ones only roughly. A
+# gate whose registers are off the free mean by more than 0.08 ns at slow is moved to the
+# free tree net that shifts its clock pin by that much.
+set gated [ccm_gated_registers]
+set free_nets [list [[$block findBTerm clk] getNet]]
+foreach tap $::ccm_taps {
+  lappend free_nets [[ccm_output $tap] getNet]
+}
+set free {}
+set by_gate {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] eq "NULL" || [ccm_is_clock_gate $inst] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  if {[dict exists $gated $name]} {
+    set gate [dict get $gated $name]
+    if {[[[$block findInst $gate] findITerm CLK] getNet] in $free_nets} {
+      dict lappend by_gate $gate $inst
+    }
+  } elseif {[ccm_arrival [ccm_sta_pin [$inst findITerm CLK]] slow] ne ""} {
+    lappend free $inst
+  }
+}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  sta::worst_slack_cmd max
+  set free_mean [ccm_mean_arrival $free slow]
+  set moved 0
+  dict for {name registers} $by_gate {
+    set gate [$block findInst $name]
+    set offset [expr {[ccm_mean_arrival $registers slow] - $free_mean}]
+    if {abs($offset) < 0.08} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set here [ccm_arrival [ccm_sta_pin $clock_pin] slow]
+    set driver [ccm_net_driver [$clock_pin getNet]]
+    set delay [expr {$here - [ccm_arrival [ccm_sta_pin $driver] slow]}]
+    lassign [ccm_iterm_center $clock_pin] x y
+    set net [ccm_best_tap $x $y [expr {$here - $offset}] $delay [$clock_pin getNet]]
+    incr moved [ccm_move $clock_pin $net]
+  }
+  estimate_parasitics -placement
+  puts [format "clock gates, pass %d: free mean %.3f ns, %d moved" $pass $free_mean $moved]
+  if {!$moved} {
+    break
+  }
+}
+
+# sram clock taps
+# Each SRAM gets a buffer beside its clock pins, fed from the free tree net that puts the
+# pins CCM_SRAM_CLOCK_LEAD_NS ahead of the registers that drive and capture the SRAM.
+set lead [expr {double($::env(CCM_SRAM_CLOCK_LEAD_NS))}]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set srams [lsort -unique [lmap entry $::ccm_sram_clock_pins {lindex $entry 0}]]
+set index 0
+foreach name $srams {
+  set sram [$block findInst $name]
+  dict set sram_registers $name [ccm_neighbour_registers $sram]
+
+  # the clock pins are on the SRAM's bottom edge, so the buffer goes just below them
+  lassign [ccm_iterm_center [$sram findITerm A_CLK]] x y
+  set buffer [odb::dbInst_create $block $buffer_master ccm_sram_clk_$index]
+  set net [odb::dbNet_create $block ccm_sram_clk_$index]
+  $net setSigType CLOCK
+  $buffer setLocation [ccm_dbu $x] [ccm_dbu [expr {$y - 6.0}]]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm X] connect $net
+  foreach entry $::ccm_sram_clock_pins {
+    lassign $entry inst pin_name
+    if {$inst eq $name} {
+      [$sram findITerm $pin_name] connect $net
+    }
+  }
+  dict set sram_buffers $name $buffer
+  incr index
+}
+sta::worst_slack_cmd max
+dict for {name registers} $sram_registers {
+  set reference [ccm_mean_arrival $registers slow]
+  dict set targets $name [expr {$reference - $lead}]
+  puts [format "%s: %d registers at %.3f ns, target %.3f ns" $name [llength $registers] $reference [dict get $targets $name]]
+}
+proc ccm_sram_errors {sram_buffers targets} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set errors {}
+  dict for {name buffer} $sram_buffers {
+    set tap_arrival [ccm_arrival [ccm_sta_pin [ccm_net_driver [[$buffer findITerm A] getNet]]] slow]
+    set sram_arrival [ccm_arrival [ccm_sta_pin [[[ord::get_db_block] findInst $name] findITerm A_CLK]] slow]
+    dict set errors $name [list [expr {$sram_arrival - [dict get $targets $name]}] [expr {$sram_arrival - $tap_arrival}]]
+  }
+  return $errors
+}
+
+# A first tap with the guessed delay gives each buffer's real delay. The six taps ranked
+# best with it are then tried in turn, since a tap's own wire changes the delay, and each
+# buffer keeps the one that lands nearest its target.
+dict for {name buffer} $sram_buffers {
+  lassign [ccm_iterm_center [[$block findInst $name] findITerm A_CLK]] x y
+  [$buffer findITerm A] connect [ccm_best_tap $x $y [dict get $targets $name] 0.25 NULL]
+}
+set errors [ccm_sram_errors $sram_buffers $targets]
+
+# two buffers may try the same net, so the trials leave room for both
+set ::ccm_tap_room 6
+dict for {name buffer} $sram_buffers {
+  lassign [ccm_iterm_center [[$block findInst $name] findITerm A_CLK]] x y
+  set delay [lindex [dict get $errors $name] 1]
+  set input [$buffer findITerm A]
+  dict set candidates $name [lrange [ccm_ranked_taps $x $y [dict get $targets $name] $delay [$input getNet]] 0 5]
+  dict lappend tried $name [list [expr {abs([lindex [dict get $errors $name] 0])}] [$input getNet]]
+}
+for {set trial 0} {$trial < 6} {incr trial} {
+  dict for {name buffer} $sram_buffers {
+    set net [lindex [dict get $candidates $name] $trial]
+    if {$net ne ""} {
+      ccm_move [$buffer findITerm A] $net
+    }
+  }
+  dict for {name result} [ccm_sram_errors $sram_buffers $targets] {
+    dict lappend tried $name [list [expr {abs([lindex $result 0])}] [[[dict get $sram_buffers $name] findITerm A] getNet]]
+  }
+}
+
+# Buffers that share a tap load it more than in their trials, so each tap serves one SRAM.
+set used {}
+dict for {name buffer} $sram_buffers {
+  foreach result [lsort -real -index 0 [dict get $tried $name]] {
+    lassign $result error net
+    if {$net ni $used} {
+      break
+    }
+  }
+  lappend used $net
+  ccm_move [$buffer findITerm A] $net
+  puts [format "%s: tap %s, %.3f ns from target in its trial" $name [$net getName] $error]
+}
+dict for {name result} [ccm_sram_errors $sram_buffers $targets] {
+  puts [format "%s: %.3f ns from target" $name [lindex $result 0]]
+}
+dict for {name buffer} $sram_buffers {
+  set net [[$buffer findITerm A] getNet]
+  if {[llength [$net getITerms]] > 9} {
+    utl::error FLW 82 "SRAM clock tap [$net getName] drives more than 8 pins"
+  }
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# setup and hold repair against the tree
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+source $::env(CCM_FLOW_DIR)/cts_report.tcl

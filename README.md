@@ -24,6 +24,7 @@ made. What is open is listed below and in [signoff/pending](signoff/pending).
 | Throughput | at least 1 pixel per cycle | 1.0 pixel per cycle | bench `workload`, commit b33d460 |
 | Pixel latency | at most 13 cycles, constant | 11 cycles in every run, spread 0 | bench, commit b33d460 |
 | Core clock, placed | 115 MHz at slow, WNS within 5% of the period (-0.43 ns) | WNS 0.00 ns, TNS 0.00 ns, ideal clocks | `make place`, commit b33d460, [runs/05](runs/05-buffered-grid-writes.rst) |
+| Clock tree (R11) | setup and hold met, SRAM clocks about 0.7 ns ahead at slow and 0.4 ns at fast | setup WNS +0.048 ns, hold WNS 0.050 ns at fast, SRAM lead 0.62 to 0.77 ns at slow and 0.27 to 0.33 ns at fast, placement parasitics | `make cts`, [runs/07](runs/07-designed-clock-tree.rst) |
 | Size | about 31,000 cells | 33,883 logic cells without buffers, `NUM_MATRICES` = 4 (33,840 at the first synthesis) | `make synth`, commit b33d460, [runs/01](runs/01-first-synthesis.rst) |
 | Outline | 2:1, 52% utilization | core 2104.3 x 1054.6 um, 51.9% at floorplan | `make check-floorplan`, commit b33d460 |
 | Channel openings (R6) | no global-route overflow | overflow at both openings, 13,374 in all | `make grt`, commit b33d460, [runs/05](runs/05-buffered-grid-writes.rst) |
@@ -48,7 +49,7 @@ judges congestion, and `make bench-full-hd` runs two 1920 x 1080 frames against 
 |---|---|
 | `make model-test` | model self-test; the committed cases equal what `model/gen_cases.py` writes |
 | `make bench` | the ten bench runs in Verilator |
-| `make synth`, `make floorplan`, `make place`, `make grt` | flow stages under `build/flow` |
+| `make synth`, `make floorplan`, `make place`, `make grt`, `make cts` | flow stages under `build/flow` |
 | `make check-floorplan`, `make check-floorplan-bad` | the placed design against the plan, and the same check failing on a bad copy |
 | `make check-placed`, `make check-placed-bad` | placement legality and supply connection, and the same on a bad copy |
 | `make early` | `signoff run --early` on the placed database |
@@ -75,9 +76,9 @@ Open:
   South 2 and South 3 strips ([runs/04](runs/04-global-route.rst), [runs/05](runs/05-buffered-grid-writes.rst)),
   so the block has not been routed. A fence for the statistics unit made it worse and was not kept.
 - Clock trees, routing, GDS, the full `signoff` run, RC correlation, stage margins, static IR drop and the
-  hand-off views. A first tree with the flow's stock settings ([runs/06](runs/06-stock-clock-tree.rst))
-  showed 1.6 ns of skew between gated and free registers and 164 delay cells on SRAM inputs, so the designed
-  tree with the plan's SRAM clock offset comes next.
+  hand-off views. The designed clock tree ([runs/07](runs/07-designed-clock-tree.rst)) meets setup and hold
+  at both corners on placement parasitics, with the SRAM clocks 0.62 to 0.77 ns ahead of their registers at
+  slow, but only 0.27 to 0.33 ns at fast against the plan's 0.4 ns, and 5 delay cells remain on SRAM inputs.
 - The locked limit `cells = 62000` is twice the specification's planned size ([signoff/pending](signoff/pending)).
 - Two mutant survivors that no port shows within the specification: a fetch word dropped only after a line
   shorter than 8 pixels, whose pixels the specification leaves unspecified, and a pixel counter step before
