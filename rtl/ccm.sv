@@ -83,8 +83,14 @@ module ccm #(
   logic        gw_upper;
   logic [31:0] gw_data;
   logic        gw_ack;
-  logic [63:0] stats_bist_rdata;
+  logic [63:0] gg_bist_rdata;
+  logic [63:0] wc_bist_rdata;
+  logic [63:0] sa_bist_rdata;
+  logic [63:0] sb_bist_rdata;
   logic [15:0] zt_bist_rdata;
+  logic [63:0] west_rdata;
+  logic [63:0] east_rdata;
+  logic [63:0] north_rdata;
 
   // apply outputs
   logic [11:0] mat_rdata;
@@ -253,8 +259,10 @@ module ccm #(
     .bist_addr        (port_addr),
     .bist_din         (port_din),
     .bist_bm          (port_bm),
-    .bist_rd_sel      (bist_rd_sel),
-    .stats_bist_rdata (stats_bist_rdata),
+    .gg_bist_rdata    (gg_bist_rdata),
+    .wc_bist_rdata    (wc_bist_rdata),
+    .sa_bist_rdata    (sa_bist_rdata),
+    .sb_bist_rdata    (sb_bist_rdata),
     .zt_bist_rdata    (zt_bist_rdata)
   );
 
@@ -426,11 +434,43 @@ module ccm #(
     .port_din         (port_din),
     .port_bm          (port_bm),
     .bist_rd_sel      (bist_rd_sel),
-    .cg0_rdata        (cg0_rdata),
-    .cg1_rdata        (cg1_rdata),
-    .bsr_rdata        (bsr_rdata),
-    .stats_bist_rdata (stats_bist_rdata),
-    .zt_bist_rdata    (zt_bist_rdata)
+    .west_rdata       (west_rdata),
+    .east_rdata       (east_rdata),
+    .north_rdata      (north_rdata)
+  );
+
+  // bist read-back buses of the west tower, the east tower and the north row
+  ccm_bist_bus #(
+    .WORDS (3),
+    .CODES ({3'd4, 3'd3, 3'd2})
+  ) u_bist_west (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .sel   (bist_rd_sel),
+    .words ({wc_bist_rdata, gg_bist_rdata, bsr_rdata}),
+    .rdata (west_rdata)
+  );
+
+  ccm_bist_bus #(
+    .WORDS (2),
+    .CODES ({3'd6, 3'd5})
+  ) u_bist_east (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .sel   (bist_rd_sel),
+    .words ({sb_bist_rdata, sa_bist_rdata}),
+    .rdata (east_rdata)
+  );
+
+  ccm_bist_bus #(
+    .WORDS (3),
+    .CODES ({3'd7, 3'd1, 3'd0})
+  ) u_bist_north (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .sel   (bist_rd_sel),
+    .words ({{48'd0, zt_bist_rdata}, cg1_rdata, cg0_rdata}),
+    .rdata (north_rdata)
   );
 
 endmodule

@@ -31,11 +31,9 @@ module ccm_bist (
   output logic [63:0] port_bm,
   output logic [2:0]  bist_rd_sel,
 
-  input  logic [63:0] cg0_rdata,
-  input  logic [63:0] cg1_rdata,
-  input  logic [63:0] bsr_rdata,
-  input  logic [63:0] stats_bist_rdata,
-  input  logic [15:0] zt_bist_rdata
+  input  logic [63:0] west_rdata,
+  input  logic [63:0] east_rdata,
+  input  logic [63:0] north_rdata
 );
 
   logic [2:0]  port_sel;
@@ -50,8 +48,6 @@ module ccm_bist (
   logic        read_out;
   logic [2:0]  sel_wait;
   logic [2:0]  sel_data;
-  logic        out_from_stats;
-  logic [63:0] local_rdata;
 
   // port registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -113,40 +109,23 @@ module ccm_bist (
       read_out       <= 1'b0;
       sel_wait       <= '0;
       sel_data       <= '0;
-      out_from_stats <= 1'b0;
     end else begin
       read_wait      <= read_issue;
       read_data      <= read_wait;
       read_out       <= read_data;
       sel_wait       <= port_sel;
       sel_data       <= sel_wait;
-      out_from_stats <= (sel_data >= 3'd3) && (sel_data <= 3'd6);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      local_rdata <= '0;
-    else begin
-      case (sel_data)
-        3'd0:    local_rdata <= cg0_rdata;
-        3'd1:    local_rdata <= cg1_rdata;
-        3'd2:    local_rdata <= bsr_rdata;
-        3'd7:    local_rdata <= {48'd0, zt_bist_rdata};
-        default: local_rdata <= '0;
-      endcase
-    end
-  end
-
+  // the group buses hold zero unless selected
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       bist_dout <= '0;
     else if (!read_out)
       bist_dout <= '0;
-    else if (out_from_stats)
-      bist_dout <= stats_bist_rdata;
     else
-      bist_dout <= local_rdata;
+      bist_dout <= west_rdata | east_rdata | north_rdata;
   end
 
 endmodule

@@ -54,8 +54,10 @@ module ccm_stats (
   input  logic [8:0]  bist_addr,
   input  logic [63:0] bist_din,
   input  logic [63:0] bist_bm,
-  input  logic [2:0]  bist_rd_sel,
-  output logic [63:0] stats_bist_rdata,
+  output logic [63:0] gg_bist_rdata,
+  output logic [63:0] wc_bist_rdata,
+  output logic [63:0] sa_bist_rdata,
+  output logic [63:0] sb_bist_rdata,
   output logic [15:0] zt_bist_rdata
 );
 
@@ -1323,22 +1325,12 @@ module ccm_stats (
     .bist_bm     (bist_bm[15:0])
   );
 
+  // bist read data, selected next to each macro group
   assign zt_bist_rdata = zt_sram_rdata;
-
-  // bist read data of the channel
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      stats_bist_rdata <= '0;
-    else begin
-      case (bist_rd_sel)
-        3'd3:    stats_bist_rdata <= gg_rdata;
-        3'd4:    stats_bist_rdata <= wc_rdata;
-        3'd5:    stats_bist_rdata <= sa_rdata;
-        3'd6:    stats_bist_rdata <= sb_rdata;
-        default: stats_bist_rdata <= '0;
-      endcase
-    end
-  end
+  assign gg_bist_rdata = gg_rdata;
+  assign wc_bist_rdata = wc_rdata;
+  assign sa_bist_rdata = sa_rdata;
+  assign sb_bist_rdata = sb_rdata;
 
   // coefficient grid write
   logic [5:0] grid_row;

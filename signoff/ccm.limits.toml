@@ -100,3 +100,15 @@ max = 13
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline at RTL freeze: 52% utilization of the scan-inserted netlist and its SRAMs,
+# a 2:1 rectangle of core 2105.76 x 1054.62 um and die 2115.36 x 1062.18 um
+[[goal]]
+figure = "die_area_um2"
+max = 2250000
+
+[[goal]]
+figure = "core_aspect_ratio"
+value = "core_width_um / core_height_um"
+min = 1.98
+max = 2.02
