@@ -7,6 +7,7 @@ include tb/bench.mk
 include flow/flow.mk
 include tests/reset_x/reset_x.mk
 include tests/scan/scan.mk
+include mk/floorplan_check.mk
 include mk/post_route.mk
 include mk/handoff.mk
 

@@ -26,8 +26,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 # floorplan
 export CCM_UTILIZATION = 52
 export CCM_ASPECT_RATIO = 2
-export CCM_STREET_UM ?= 80
-export CCM_CHANNEL_UM ?= 240
+
+# the core frozen with the RTL, sized by the two settings above from the scan-inserted netlist
+export CCM_CORE_SIZE_UM = 2105.76 1054.62
+export CCM_CHANNEL_W_UM ?= 120
+export CCM_CHANNEL_E_UM ?= 120
+export CCM_MACRO_GAP_UM ?= 2.0
 export PRE_FLOORPLAN_TCL = $(CCM_FLOW_DIR)/outline.tcl
 
 # macros, keep-outs and pins are placed in FOOTPRINT_TCL, which also stops the flow's own
@@ -56,6 +60,7 @@ export POST_CTS_TCL = $(CCM_FLOW_DIR)/post_cts.tcl
 # timing is repaired in POST_CTS_TCL, once the port delays follow the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export CCM_SDC_FILE = $(CCM_ROOT)/constraints/ccm_func.sdc
+# the clock-tree and global-route repairs take their margins from flow/stage_margins.toml
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 

@@ -29,10 +29,10 @@ CCM_FLOORPLAN_INPUTS = $(CCM_STAMPS)/synth $(CCM_ROOT)/flow/config.mk \
   $(addprefix $(CCM_ROOT)/flow/,plan.tcl outline.tcl floorplan.tcl pins.tcl scan_replace.tcl pdn.tcl)
 CCM_PLACE_INPUTS = $(CCM_STAMPS)/floorplan $(CCM_ROOT)/flow/config.mk $(CCM_ROOT)/flow/plan.tcl \
   $(CCM_ROOT)/flow/post_global_place.tcl $(CCM_ROOT)/flow/scan_stitch.tcl \
-  $(CCM_ROOT)/flow/sram_branches.tcl $(CCM_ROOT)/flow/place_checks.tcl
+  $(CCM_ROOT)/flow/place_checks.tcl
 CCM_GRT_INPUTS = $(CCM_STAMPS)/place $(CCM_ROOT)/flow/plan.tcl $(CCM_ROOT)/flow/grt.tcl
 CCM_CTS_INPUTS = $(CCM_STAMPS)/place \
-  $(addprefix $(CCM_ROOT)/flow/,plan.tcl cts.tcl post_cts.tcl clock_queries.tcl cts_report.tcl)
+  $(addprefix $(CCM_ROOT)/flow/,plan.tcl cts.tcl post_cts.tcl clock_queries.tcl cts_report.tcl stage_margins.toml)
 
 # settings given on the command line count as inputs, the thread count and the settings of
 # the checks after the flow aside
@@ -102,7 +102,8 @@ $(CCM_STAMPS)/cts: $(CCM_STAMPS)/place ccm-flow-force
 
 # global routing, then detailed routing with antenna repair and fill cells, then metal fill,
 # the final report and the GDS
-CCM_GROUTE_INPUTS = $(CCM_STAMPS)/cts $(CCM_ROOT)/flow/config.mk $(CCM_ROOT)/flow/global_route.tcl
+CCM_GROUTE_INPUTS = $(CCM_STAMPS)/cts $(CCM_ROOT)/flow/config.mk $(CCM_ROOT)/flow/global_route.tcl \
+  $(CCM_ROOT)/flow/plan.tcl $(CCM_ROOT)/flow/stage_margins.toml $(CCM_ROOT)/constraints/ccm_func.sdc
 CCM_ROUTE_INPUTS = $(CCM_STAMPS)/groute $(CCM_ROOT)/flow/config.mk
 CCM_FINISH_INPUTS = $(CCM_STAMPS)/route $(CCM_ROOT)/flow/config.mk $(CCM_ROOT)/flow/final_names.tcl
 
@@ -135,27 +136,3 @@ $(CCM_STAMPS)/finish: $(CCM_STAMPS)/route ccm-flow-force
 	  && $(CCM_ORFS) do-gds)
 
 ccm-flow-force:
-
-# floorplan and scan targets on the floorplan and the placed database
-CCM_CHECK = python3 $(CCM_ROOT)/scripts/check_floorplan.py \
-  --config $(CCM_ROOT)/flow/config.mk $(CCM_PLATFORM_DIR)/config.mk \
-  --floorplan $(CCM_RESULTS)/2_1_floorplan.odb
-
-.PHONY: check-floorplan check-floorplan-bad
-check-floorplan: place
-	$(CCM_CHECK) --placed $(CCM_RESULTS)/3_place.odb
-
-# the check must fail a placed database with one macro turned over and one port on the
-# wrong edge, and name both
-check-floorplan-bad: place
-	@mkdir -p $(CCM_RESULTS)/bad
-	CCM_GOOD_ODB=$(CCM_RESULTS)/3_place.odb CCM_BAD_ODB=$(CCM_RESULTS)/bad/3_place.odb \
-	  openroad -no_init -no_splash -exit -threads 1 $(CCM_ROOT)/tests/cases/floorplan_bad.tcl > $(CCM_RESULTS)/bad/edit.log
-	@set +e; $(CCM_CHECK) --placed $(CCM_RESULTS)/bad/3_place.odb > $(CCM_RESULTS)/bad/check.log; status=$$?; \
-	cat $(CCM_RESULTS)/bad/check.log; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL macro u_gg' $(CCM_RESULTS)/bad/check.log \
-	  && grep -q '^FAIL every port on its edge.*pix_in_valid' $(CCM_RESULTS)/bad/check.log; then \
-	  echo "check-floorplan-bad: the check failed the bad database on both edits, as it must"; \
-	else \
-	  echo "check-floorplan-bad: the check did not fail the bad database as expected (exit $$status)"; exit 1; \
-	fi

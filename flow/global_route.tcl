@@ -1,15 +1,64 @@
-# Global routing of the clock-tree database. The stock step repairs after global routing and
-# reroutes incrementally, and an incremental route that ends with overflow stops the run
-# (GRT-0116), since it cannot be told to allow congestion. Timing is repaired after the tree
-# and on the routed database, and antennas after detailed routing, so this step only routes.
+# Global routing of the clock-tree database, then design, timing and antenna repair on
+# global-route parasitics with incremental rerouting. The stock step cannot allow congestion
+# in its incremental routes (GRT-0116 stops the run), so this step routes with congestion
+# allowed, and repairs only once no overflow is left: the repairs then go where the routes
+# do, and a congested run still reaches detailed routing to show where it fails.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
+source $::env(CCM_FLOW_DIR)/plan.tcl
+
+# port delays follow the built tree, as in the clock-tree step
+set ::clock_tree_built 1
+source $::env(CCM_SDC_FILE)
 
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+set congestion $::env(REPORTS_DIR)/congestion.rpt
+file delete -force $congestion
+global_route -congestion_report_file $congestion {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+report_metrics 5 "global route before repair"
+
+set markers 0
+if {[file exists $congestion]} {
+  set input [open $congestion]
+  while {[gets $input line] >= 0} {
+    if {[string match *bbox* $line]} {
+      incr markers
+    }
+  }
+  close $input
+}
+
+if {$markers} {
+  puts "global route: $markers overflow markers left, so the repairs are skipped"
+} else {
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set_dont_use $::env(DONT_USE_CELLS)
+  set ::env(SETUP_SLACK_MARGIN) [ccm_stage_margin grt setup]
+  set ::env(HOLD_SLACK_MARGIN) [ccm_stage_margin grt hold]
+
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
+
+  repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+  check_placement -verbose
+  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+  global_connect
+  estimate_parasitics -global_routing
+}
+
 report_metrics 5 "global route"
 
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -36,13 +36,25 @@ if {![dict exists $table Total]} {
 }
 set overflow [dict get $table Total]
 
-# overflow markers inside each opening of the statistics channel
+# the openings: each channel's mouth into the courtyard (a north-south cut line, crossed on
+# the horizontal layers) and the courtyard's top towards the middle band (a west-east cut
+# line, crossed on the vertical layers)
 proc ccm_inside {box x y} {
   lassign $box x0 y0 x1 y1
   return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
 }
-set openings [ccm_channel_openings]
-dict for {label box} $openings {
+lassign [ccm_macro_box u_gg] gg_x0 gg_y0 gg_x1 gg_y1
+lassign [ccm_macro_box u_wc] wc_x0 wc_y0 wc_x1 wc_y1
+lassign [ccm_macro_box u_sa] sa_x0 sa_y0 sa_x1 sa_y1
+lassign [ccm_macro_box u_sb] sb_x0 sb_y0 sb_x1 sb_y1
+lassign [ccm_courtyard] yard_x0 yard_y0 yard_x1 yard_y1
+set cuts [dict create \
+  mouth_w [list x $gg_x1 $gg_y1 $wc_y0] \
+  mouth_e [list x $sa_x0 $sa_y1 $sb_y0] \
+  courtyard [list y $yard_y1 $yard_x0 $yard_x1]]
+set areas [dict merge [ccm_channel_mouths] [dict create courtyard [list $yard_x0 [expr {$yard_y1 - 40.0}] $yard_x1 [expr {$yard_y1 + 40.0}]]]]
+
+dict for {label box} $areas {
   dict set marked $label 0
 }
 if {[file exists $markers]} {
@@ -51,7 +63,7 @@ if {[file exists $markers]} {
     if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1]} {
       set x [expr {($x0 + $x1) / 2.0}]
       set y [expr {($y0 + $y1) / 2.0}]
-      dict for {label box} $openings {
+      dict for {label box} $areas {
         if {[ccm_inside $box $x $y]} {
           dict incr marked $label
         }
@@ -61,13 +73,50 @@ if {[file exists $markers]} {
   close $input
 }
 
-# nets whose route guides cross each opening's cut line, against the tracks there
-lassign [ccm_macro_box u_gg] gg_x0 gg_y0 gg_x1 gg_y1
-lassign [ccm_macro_box u_sa] sa_x0 sa_y0 sa_x1 sa_y1
-lassign [ccm_macro_box u_wc] wc_x0 wc_y0 wc_x1 wc_y1
-set cuts [list west [list x $gg_x0 $gg_y1 $sa_y0] street [list y $sa_y1 $sa_x1 $wc_x0]]
+# the kind of a net, by its own name or, for a net that the placer's repairs named, by the
+# name of the net behind the buffers that drive it
+proc ccm_net_kind {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set name [$net getName]
+    if {![regexp {^(net\d+|split\d+|place\d+|rebuffer\d+)} $name]} {
+      break
+    }
+    set driver [ccm_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inputs [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  foreach {kind pattern} {
+    scan {*scan_*}
+    bist {*bist*}
+    grid_writes {*gw_*}
+    block_sums {*bsr*}
+    zone_reads {*zt_* *zone*}
+    settings {*shadow_* *u_ctrl.*}
+  } {
+    foreach glob $pattern {
+      if {[string match $glob $name]} {
+        return $kind
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {SCD SCE}} {
+      return scan
+    }
+  }
+  return other
+}
+
+# nets whose route guides cross each cut line, by kind
 dict for {label cut} $cuts {
   dict set crossing $label 0
+  dict set kinds $label {}
 }
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
@@ -84,14 +133,49 @@ foreach net [[ord::get_db_block] getNets] {
       }
       if {$hit} {
         dict incr crossing $label
+        set per_kind [dict get $kinds $label]
+        dict incr per_kind [ccm_net_kind $net]
+        dict set kinds $label $per_kind
         break
       }
     }
   }
 }
-set tracks [dict create \
-  west [expr {int(($sa_y0 - $gg_y1) / 0.42) * 2}] \
-  street [expr {int(($wc_x0 - $sa_x1) / 0.48) * 2}]]
+
+# tracks across each cut line on its two routing layers, less those that the grid's own
+# wires cover there
+set tech [[ord::get_db] getTech]
+dict for {label cut} $cuts {
+  lassign $cut axis at low high
+  if {$axis eq "x"} {
+    set layers {Metal3 Metal5}
+    set pitch 0.42
+  } else {
+    set layers {Metal2 Metal4}
+    set pitch 0.48
+  }
+  set free 0
+  foreach layer_name $layers {
+    set covered 0.0
+    foreach net [[ord::get_db_block] getNets] {
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire getTechLayer] eq "NULL" || [[$wire getTechLayer] getName] ne $layer_name} {
+            continue
+          }
+          lassign [ccm_box_um $wire] x0 y0 x1 y1
+          if {$axis eq "x" && $x0 <= $at && $x1 >= $at} {
+            set covered [expr {$covered + max(0.0, min($y1, $high) - max($y0, $low))}]
+          } elseif {$axis eq "y" && $y0 <= $at && $y1 >= $at} {
+            set covered [expr {$covered + max(0.0, min($x1, $high) - max($x0, $low))}]
+          }
+        }
+      }
+    }
+    set free [expr {$free + int(($high - $low - $covered) / $pitch)}]
+  }
+  dict set tracks $label $free
+}
 
 # matrix tables: both copies sit at the table-read stage, so the copy from each shadow
 # entry to its active entry stays short
@@ -139,6 +223,9 @@ foreach channel [list stdout $summary] {
     puts $channel "opening_${label}_overflow_markers $count"
     puts $channel "opening_${label}_nets [dict get $crossing $label]"
     puts $channel "opening_${label}_tracks [dict get $tracks $label]"
+    dict for {kind nets} [dict get $kinds $label] {
+      puts $channel "opening_${label}_nets_$kind $nets"
+    }
   }
   dict for {label box} $table_box {
     puts $channel "table_${label}_box_um $box"

@@ -61,6 +61,14 @@ set row_height [expr {double([$site getHeight]) / $micron}]
 set width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
 set height [expr {ceil($width / $aspect / $row_height) * $row_height}]
 
+# the outline frozen with the RTL stands; the sizes above are only reported beside it
+set sized_width $width
+set sized_height $height
+if {[info exists ::env(CCM_CORE_SIZE_UM)] && $::env(CCM_CORE_SIZE_UM) ne ""} {
+  lassign $::env(CCM_CORE_SIZE_UM) width height
+}
+set utilization [expr {($cell_area + $scan_area + $macro_area) / ($width * $height)}]
+
 # margins of whole sites and rows keep the core on the cells' grid
 set margin_x [expr {10 * $site_width}]
 set margin_y $row_height
@@ -72,7 +80,8 @@ set ::env(DIE_AREA) [format "%.2f %.2f %.2f %.2f" 0 0 \
 set report [open $::env(REPORTS_DIR)/outline.txt w]
 foreach {label value} [list \
   cell_area_um2 $cell_area scan_area_um2 $scan_area flops $flops macro_area_um2 $macro_area \
-  utilization $utilization core_width_um $width core_height_um $height \
+  utilization $utilization sized_width_um $sized_width sized_height_um $sized_height \
+  core_width_um $width core_height_um $height \
   core_area $::env(CORE_AREA) die_area $::env(DIE_AREA)] {
   puts $report "$label $value"
   puts "outline: $label $value"

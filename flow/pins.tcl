@@ -82,17 +82,16 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 
 lassign [ccm_macro_box u_cg0] cg_x0 cg_y0 cg_x1 cg_y1
 lassign [ccm_macro_box u_zt] zt_x0 zt_y0 zt_x1 zt_y1
-lassign [ccm_macro_box u_gg] gg_x0 gg_y0 gg_x1 gg_y1
 lassign [ccm_macro_box u_bsr] bsr_x0 bsr_y0 bsr_x1 bsr_y1
+lassign [ccm_macro_box u_sb] sb_x0 sb_y0 sb_x1 sb_y1
+lassign [ccm_courtyard] yard_x0 yard_y0 yard_x1 yard_y1
 
-# the pixel path enters and leaves through the middle band
-set band_low [expr {$bsr_y1 + $halo}]
-set band_high [expr {$cg_y0 - $halo}]
-ccm_place_edge west [dict get $edge_ports west] $band_low $band_high 6.0
-ccm_place_edge east [dict get $edge_ports east] $band_low $band_high 6.0
+# the pixel path enters and leaves through the middle band, above each tower
+ccm_place_edge west [dict get $edge_ports west] [expr {$bsr_y1 + $halo}] [expr {$zt_y0 - $halo}] 6.0
+ccm_place_edge east [dict get $edge_ports east] [expr {$sb_y1 + $halo}] [expr {$cg_y0 - $halo}] 6.0
 
-# the ahb slave and control sit in the north-west corner, clear of the north row
-ccm_place_edge north [dict get $edge_ports north] [expr {$die_x0 + 20.0}] [expr {$cg_x0 - $halo}] 4.0
+# the ahb slave and control sit in the north-west corner, beside the zone table
+ccm_place_edge north [dict get $edge_ports north] [expr {$die_x0 + 20.0}] [expr {$zt_x0 - $halo}] 4.0
 
-# bist and scan between the zone table and south 1
-ccm_place_edge south [dict get $edge_ports south] [expr {$zt_x1 + $halo}] [expr {$gg_x0 - $halo}] 4.0
+# bist and scan enter the courtyard from the south edge
+ccm_place_edge south [dict get $edge_ports south] [expr {$yard_x0 + $halo}] [expr {$yard_x1 - $halo}] 4.0

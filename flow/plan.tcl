@@ -67,15 +67,46 @@ proc ccm_master_size {name} {
   return [list [ccm_um [$master getWidth]] [ccm_um [$master getHeight]]]
 }
 
-# the two openings of the statistics channel: its west mouth and the street between
-# the strips of South 2, from the channel up to the middle band
-proc ccm_channel_openings {} {
+# the mouths of the two channels, where each opens into the courtyard, as deep as the
+# soft blockages that keep logic out of them
+proc ccm_channel_mouths {} {
   lassign [ccm_macro_box u_gg] gg_x0 gg_y0 gg_x1 gg_y1
   lassign [ccm_macro_box u_wc] wc_x0 wc_y0 wc_x1 wc_y1
   lassign [ccm_macro_box u_sa] sa_x0 sa_y0 sa_x1 sa_y1
-  lassign [ccm_macro_box u_bsr] bsr_x0 bsr_y0 bsr_x1 bsr_y1
+  lassign [ccm_macro_box u_sb] sb_x0 sb_y0 sb_x1 sb_y1
   set depth 40.0
   return [list \
-    west [list [expr {$gg_x0 - $depth}] $gg_y1 $gg_x0 $sa_y0] \
-    street [list $sa_x1 $sa_y0 $wc_x0 [expr {$bsr_y1 + $depth}]]]
+    mouth_w [list $gg_x1 $gg_y1 [expr {$gg_x1 + $depth}] $wc_y0] \
+    mouth_e [list [expr {$sa_x0 - $depth}] $sa_y1 $sa_x0 $sb_y0]]
+}
+
+# the courtyard between the towers, from the south edge to the top of the lower tower
+proc ccm_courtyard {} {
+  lassign [ccm_core] core_x0 core_y0 core_x1 core_y1
+  lassign [ccm_macro_box u_gg] gg_x0 gg_y0 gg_x1 gg_y1
+  lassign [ccm_macro_box u_sa] sa_x0 sa_y0 sa_x1 sa_y1
+  lassign [ccm_macro_box u_sb] sb_x0 sb_y0 sb_x1 sb_y1
+  lassign [ccm_macro_box u_bsr] bsr_x0 bsr_y0 bsr_x1 bsr_y1
+  return [list $gg_x1 $core_y0 $sa_x0 [expr {min($sb_y1, $bsr_y1)}]]
+}
+
+# a stage's setup or hold margin from the stage margins, which are also the flow's repair
+# margins at that stage
+proc ccm_stage_margin {stage check} {
+  set input [open $::env(CCM_FLOW_DIR)/stage_margins.toml]
+  set section ""
+  set value ""
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\s*\[(\w+)\]} $line -> section]} {
+      continue
+    }
+    if {$section eq $stage && [regexp "^\\s*${check}_ns\\s*=\\s*\"?(\[^\"\\s\]+)\"?" $line -> value]} {
+      break
+    }
+  }
+  close $input
+  if {![string is double -strict $value]} {
+    utl::error FLW 90 "stage margin $stage $check is '$value', not a number of ns"
+  }
+  return $value
 }

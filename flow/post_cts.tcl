@@ -192,7 +192,9 @@ dict for {name buffer} $sram_buffers {
 detailed_placement
 estimate_parasitics -placement
 
-# setup and hold repair against the tree
+# setup and hold repair against the tree, to the clock-tree stage's margins
+set ::env(SETUP_SLACK_MARGIN) [ccm_stage_margin cts setup]
+set ::env(HOLD_SLACK_MARGIN) [ccm_stage_margin cts hold]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,2 +1,1 @@
 source $::env(CCM_FLOW_DIR)/scan_stitch.tcl
-source $::env(CCM_FLOW_DIR)/sram_branches.tcl
