@@ -40,10 +40,12 @@
       "+test=workload",
       "+test=commits",
       "+test=sizes",
+      "+test=widths",
       "+test=flat",
       "+test=clamp",
       "+test=errors",
       "+test=bist",
+      "+test=bist_commit",
       "+test=ahb",
       "+test=reset_core",
       "+test=reset_ahb"

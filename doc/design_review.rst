@@ -75,7 +75,7 @@ S3    serious  ``rst_n`` asserted the core-reset view       ``rst_n`` sets a cap
 S4    serious  Frames that end early have no flush, so a    A start of frame after an incomplete frame    ``errors``
                commit that corrects the frame size was      discards its statistics and takes the
                never taken.                                 pending commit at once.
-S5    serious  A narrow last block column ends one cycle    The statistics unit reads a completed block   ``sizes``
+S5    serious  A narrow last block column ends one cycle    The statistics unit reads a completed block   ``sizes``, ``widths``
                after the previous column, so the statistics row from the block-sum SRAM during the next
                unit and the block-sum SRAM saw two          block row, and the luma unit pipelines its
                accesses in one cycle and lost a sum.        read-modify-write so that columns ending in
@@ -108,14 +108,14 @@ S7    serious  A 1920 x 1080 frame followed by 64 x 104     The flush is cut whe
                frame's first block row, so its statistics   the old frame, and the commit is taken then.
                never run.
 S8    serious  A 1920 x 129 frame followed by the same: a   A pass reads the block sums of its row first, ``sizes`` (136 x 120,
-               pass that read one block-sum word every 100  one word every 33 to 43 cycles, so every sum  64 x 150); the 1920-wide
-               cycles would read words that the next        is read before the next block row but one     case is not yet tested
-               frame's first line has overwritten.          overwrites it. Stated in the specification.   (open)
+               pass that read one block-sum word every 100  one word every 33 to 43 cycles, so every sum  64 x 150), ``widths``
+               cycles would read words that the next        is read before the next block row but one     (two 1920 x 129 frames),
+               frame's first line has overwritten.          overwrites it. Stated in the specification.   ``runs/11`` (1920 x 1080)
 S9    minor    The bound was derived for widths that are a  Derived from the worst width (4.6 lines at    specification
                multiple of 32, and the flush was said to    W = 65), with the true limits stated.
                end within 16 lines in every case.
-S10   medium   Firmware sets COMMIT, BIST runs, the zone    ``bist_en`` cancels a pending commit,         ``ahb``; a commit sampled
-               rewrite gets ERROR, and the stale commit     ``CTRL`` writes get ERROR during BIST, and a  before BIST is not tested
+S10   medium   Firmware sets COMMIT, BIST runs, the zone    ``bist_en`` cancels a pending commit,         ``ahb``, ``bist_commit``
+               rewrite gets ERROR, and the stale commit     ``CTRL`` writes get ERROR during BIST, and a
                sets the coefficient-valid state from BIST   commit sampled before BIST is taken without
                patterns.                                    the zone table's committed state.
 S11   medium   A core reset returns an event toggle to 0    The toggle passes one register more than the  ``reset_core``, crossings
@@ -158,3 +158,41 @@ F6    minor    The wider gap in South 1 carries no traffic  South 1 keeps its 40
                to the middle band but narrows the west      street in South 2 is 80 um.
                column and the pin window by 40 um.
 ===== ======== ============================================ ============================================= ==========================
+
+Towers and courtyard
+--------------------
+
+The first full pass (``runs/09``) failed every layout check against the north edge of the row ``u_sa``,
+``u_sb`` with ``u_bsr`` on top, a wall of 1.65 mm with one 80 um street. The floorplan was changed to two
+towers on the south edge with a courtyard between them and the north row on the north edge, and the change
+was reviewed by a reviewer who had no part in it, from the requirements, the plan and the change.
+
+===== ======== ============================================ ============================================= ==========================
+Case  Severity Failing case                                 Fix                                           Covered by
+===== ======== ============================================ ============================================= ==========================
+P1    serious  The north row read as two macros stacked.    One row on the north edge, west to east       floorplan check, bad case
+               ``u_cg1`` on ``u_cg0`` puts 348 pins         ``u_zt``, ``u_cg0`` and ``u_cg1``, all R0     ``stacked``
+               against a pinless edge with no channel, so   and east-aligned, with the AHB pins in the
+               every net wraps round ``u_cg0``, and the     250 um west of ``u_zt``.
+               middle band loses 190 um.
+P2    minor    BIST read-back did not match the towers:     Registered read-back buses selected next to   ``bist`` (every word of
+               ``u_bsr`` faces north, the north row had no  each group: west (``u_gg``, ``u_wc`` in       every SRAM, every pair of
+               bus, and an unregistered read from ``u_cg1`` channel W, and ``u_bsr`` on a register of     SRAMs in consecutive
+               to the courtyard is about 1.9 mm, leaving    its own at the tower's top, joined on the     cycles), routed timing in
+               2.3 ns after the SRAM's read time.           way to the BIST port), east and north.        ``runs/10``
+P3    minor    The gap rule covered only strips back to     Every pair of neighbouring macros keeps the   floorplan check, bad case
+               back, while the north row's macros meet end  2 um gap derived from a DRC run of the pair   ``abutted``; the kit's
+               to end under the same spacing rules.         (``scripts/macro_gap_drc.py``).               deck on the routed block
+===== ======== ============================================ ============================================= ==========================
+
+The same review found that the rest held on its arithmetic: utilization 52%, pins on every edge, about
+390 nets through channel W's mouth against about 500 horizontal tracks, about 580 nets across the
+courtyard against about 2,200 vertical tracks, and wire lengths under 1.9 mm with registered SRAM read
+data. The counts measured on the placed database are in ``runs/10``.
+
+The placed database showed one more fault of the same kind. ``u_bsr``'s read data and the BIST write
+nets joined pins on both sides of the west tower, and the global router took about 200 of them straight
+over ``u_wc`` and ``u_bsr``, where no vertical track exists. ``u_bsr`` got a read-back register of its own,
+and each BIST net is split after global placement into a branch for channel W, buffered at its mouth, and a
+branch for ``u_bsr``, buffered at the tower's north-east corner (``runs/10``).
+

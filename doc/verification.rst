@@ -10,37 +10,61 @@ The testbench ``tb/ccm_tb.sv`` was written from the specification alone. It driv
 cycle, runs an AHB-Lite master on ``hclk`` and checks every output in every cycle, valid or not. Where a run
 has no case file, the bench computes the expected pixels itself from the specification's arithmetic for a
 frame on the default position. Every streaming run prints ``FIGURE latency_cycles``, and the workload run
-prints ``FIGURE pixels_per_cycle``.
+prints ``FIGURE pixels_per_cycle``. A run with BIST reads prints ``FIGURE bist_words_read`` and
+``FIGURE bist_read_pairs``, the number of SRAM words whose read data was checked and the number of ordered
+pairs of SRAMs read in consecutive cycles, and it fails if any of the eight SRAMs was never read back.
 
 Runs
 ----
 
-============== ======================================================================= ================
-Run            Content                                                                 Review case
-============== ======================================================================= ================
-``workload``   four 128 x 104 frames with a pixel in every cycle, new matrices         throughput
-               committed for the last frame
-``commits``    five frames, a new regularization, zone table and matrices committed    R3, S1
-               for every frame
-``sizes``      64 x 104, 65 x 104, 72 x 129, 100 x 161, 64 x 150, 136 x 120, a         R4, R9, S5, S6,
-               103-line frame, and a 1000 x 104 frame followed by 64 x 104 frames       S7
-``flat``       flat frames with eps 0                                                  R10
-``clamp``      positions beyond both clamp limits, default position 0xFFF              R8
-``errors``     short lines and early ends, then a commit of the right size; a long     S4
-               line and extra lines
-``bist``       ``bist_en`` raised and dropped in mid-frame, BIST writes and reads of   R5
-               every SRAM, recovery after a new commit
-``ahb``        register map, every ERROR case, write-1-to-clear and ``irq``, zone      S10
-               accesses across one-cycle BIST pulses, BIST while a commit is pending
-``reset_core`` ``rst_n`` alone in mid-traffic and in mid-transfer, one-cycle reset,    R1, R2, S3
-               an access in the first cycle after it
-``reset_ahb``  ``hresetn`` alone in mid-transfer and during a waiting zone write,      R1, R2, S2
-               an access in the first cycle after it
-============== ======================================================================= ================
+=============== ====================================================================== ================
+Run             Content                                                                Review case
+=============== ====================================================================== ================
+``workload``    four 128 x 104 frames with a pixel in every cycle, new matrices        throughput
+                committed for the last frame
+``commits``     five frames, a new regularization, zone table and matrices committed   R3, S1
+                for every frame
+``sizes``       64 x 104, 65 x 104, 72 x 129, 100 x 161, 64 x 150, 136 x 120, a        R4, R9, S6, S7
+                103-line frame, and a 1000 x 104 frame followed by 64 x 104 frames
+``widths``      every width from 65 to 72 on gapless lines, each for two frames of     S5, S8
+                129 or 161 lines, so that the last block column is 1 to 8 pixels wide
+                and the last block row one line tall, then two 1920 x 129 frames back
+                to back, the second on the first one's grid
+``flat``        flat frames with eps 0                                                 R10
+``clamp``       positions beyond both clamp limits, default position 0xFFF             R8
+``errors``      short lines and early ends, then a commit of the right size, a long    S4
+                line and extra lines
+``bist``        ``bist_en`` raised and dropped in mid-frame, recovery after a new      R5
+                commit, and a window between frames in which every word of every
+                SRAM is written and read back, with every ordered pair of SRAMs read
+                in consecutive cycles
+``bist_commit`` a commit sampled by a start of frame, then BIST while ``CTRL.COMMIT``   S10
+                still reads 1 and the previous frame's flush runs, the zone table
+                uncommitted after BIST, three frames that must not use the grid, and
+                recovery
+``ahb``         register map, every ERROR case, write-1-to-clear and ``irq``, zone     S10
+                accesses across one-cycle BIST pulses, BIST while a commit is pending
+``reset_core``  ``rst_n`` alone in mid-frame and in mid-transfer, a one-cycle reset,   R1, R2, S3
+                a transfer addressed at the first ``hclk`` edge after the release
+``reset_ahb``   ``hresetn`` alone in mid-frame, in mid-transfer and during a waiting   R1, R2, S2
+                zone write, a transfer addressed at the first ``hclk`` edge after the
+                release
+=============== ====================================================================== ================
 
 The SRAM wrappers assert that no access reaches a macro in the cycle before or after ``A_BIST_EN``
-changes, and the ``bist`` run drives those windows. ``make bench`` builds the bench with Verilator and runs
-all ten. ``make bench-full-hd`` runs two 1920 x 1080 frames against the model, outside the sign-off bench.
+changes, and the ``bist`` run drives those windows. The BIST checks follow the port protocol in
+:doc:`interface` (data four cycles after the request and 0 in every other cycle), so they hold whatever
+the read-back multiplexer looks like inside. The ``bist`` run fails unless all 1,856 words and all 64
+ordered pairs were read back.
+
+In both reset runs the bench checks that the first transfer after the release was addressed at the first
+``hclk`` edge with the reset high. After ``rst_n`` that transfer writes ``ZONE_STEP`` and the retries write
+``REGULARIZATION``, so a first transfer that ends with ERROR is seen to change nothing. The first pixel
+after ``rst_n`` is checked at the edge given in :doc:`interface`, with pixels arriving in every cycle.
+
+``make bench`` builds the bench with Verilator in ``build/bench`` and runs all thirteen runs in about
+28 s. ``make bench-full-hd`` writes two 1920 x 1080 frames with the model into ``build/bench/cases`` and
+runs them outside the sign-off bench (``runs/11``).
 
 Sign-off checks
 ---------------

@@ -15,6 +15,9 @@ SOF_MARGIN = cm.AHB_MARGIN + AHB_BUDGET
 COMMIT_LINES = 40
 # the widest frame that keeps the committed cases near 12 MB
 WIDE_WIDTH = 1000
+# the bench fills a BIST window of at least 3,714 cycles with a write and a read of every word
+BIST_SWEEP_WINDOW = 4000
+BIST_SWEEP_GAP = 6000
 MATRICES = cm.NUM_MATRICES
 
 
@@ -483,6 +486,49 @@ def case_bist():
     case.ops += [read(cm.CORE_STATUS, anchor=(2, 0, 400))]
     case.ops += zone_writes(zone_table(rng)) + commit(3)
     case.ops += [status_read(3), status_read(4)]
+
+    # a window between frames long enough for the bench to write and read back every word of
+    # every SRAM; it starts once the last frame's flush is over
+    for frame in (5, 6):
+        case.frames.append(plain(scene(width, height, frame, 701), width, height,
+                                 gap=BIST_SWEEP_GAP if frame == 5 else 16, blank=1, fixed_gap=True))
+    case.ops += [Op(cm.BIST_HIGH, anchor=(5, 0, -BIST_SWEEP_WINDOW - 120)),
+                 Op(cm.BIST_LOW, anchor=(5, 0, -120))]
+    case.ops += [status_read(5), status_read(6)]
+    return case
+
+
+def case_widths():
+    case = Case("widths", 19)
+    rng = np.random.default_rng(case.seed)
+    # last block columns of 1 to 8 pixels on gapless lines, so that the last two columns of a
+    # line end 1 to 8 cycles apart, and last block rows of one line
+    plan = [(65 + n, 129 if n % 2 == 0 else 161) for n in range(8)]
+    for number, (width, height) in enumerate(plan):
+        for repeat in range(2):
+            case.frames.append(plain(scene(width, height, 2 * number + repeat, 901), width, height))
+
+    # then two full-width frames back to back, each with a last block row of one line, the
+    # second on the first one's grid
+    wide = len(case.frames)
+    for frame in range(2):
+        case.frames.append(plain(scene(1920, 129, frame, 1001), 1920, 129,
+                                 gap=32 if frame == 0 else 0, fixed_gap=frame > 0))
+    matrices = matrix_set(rng)
+    first, second = zone_table(rng), zone_table(rng)
+
+    width, height = plan[0]
+    case.ops += zone_writes(first) + matrix_writes(matrices)
+    case.ops += settings_writes(width, height, 350, grid_step(width, height), 0x240) + commit(0)
+    for number, (width, height) in enumerate(plan[1:], 1):
+        if number == 1:
+            case.ops += zone_writes(second, anchor=(0, COMMIT_LINES))
+        case.ops += [write(cm.FRAME_SIZE, width | (height << 16)),
+                     write(cm.ZONE_STEP, grid_step(width, height))] + commit(2 * number)
+        case.ops += [status_read(2 * number - 1)]
+    case.ops += [write(cm.FRAME_SIZE, 1920 | (129 << 16)),
+                 write(cm.ZONE_STEP, grid_step(1920, 129))] + commit(wide)
+    case.ops += [status_read(wide - 1), status_read(wide + 1)]
     return case
 
 
@@ -499,7 +545,8 @@ def case_full_hd():
 
 
 CASES = {"workload": case_workload, "commits": case_commits, "sizes": case_sizes,
-         "flat": case_flat, "clamp": case_clamp, "errors": case_errors, "bist": case_bist}
+         "flat": case_flat, "clamp": case_clamp, "errors": case_errors, "bist": case_bist,
+         "widths": case_widths}
 
 
 # files

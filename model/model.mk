@@ -8,7 +8,7 @@ cases:
 	$(MODEL_ENV) $(PYTHON) model/gen_cases.py tests/cases
 
 full-hd-cases:
-	$(MODEL_ENV) $(PYTHON) model/gen_cases.py --full-hd build/cases
+	$(MODEL_ENV) $(PYTHON) model/gen_cases.py --full-hd build/bench/cases
 
 # the committed cases must be exactly what the generator writes now
 model-test:

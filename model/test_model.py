@@ -433,6 +433,49 @@ def test_against_scalar_transcription():
             assert out[y, x] == (red << 20) | (green << 10) | blue, (x, y)
 
 
+# the cases keep the shape that their review cases need
+
+def stream_shape(case):
+    words, timing, program = gen.realize(case)
+    valid = (words >> np.uint64(32)) & np.uint64(1)
+    return words, timing, program, valid.astype(bool)
+
+
+def test_widths_case_shape():
+    case = gen.case_widths()
+    sizes = [(frame.image.shape[1], len(frame.lengths)) for frame in case.frames]
+    narrow = sizes[:16]
+    assert [width for width, _ in narrow[::2]] == list(range(65, 73))
+    assert narrow[::2] == narrow[1::2]
+    assert all(height % 32 == 1 and cm.size_in_range(width, height) for width, height in narrow)
+    assert sizes[16:] == [(1920, 129)] * 2
+    words, timing, _, valid = stream_shape(case)
+
+    # every line follows the one before without a gap, so the last two block columns of a
+    # line end exactly width - 64 cycles apart
+    for frame, spec in zip(timing, case.frames):
+        width = spec.lengths[0]
+        assert np.all(np.diff(frame.lines) == width)
+        assert valid[frame.sof:frame.sof + width * len(spec.lengths)].all()
+    assert all(spec.gap == 0 and spec.bubbles == 0 and spec.blank == 0 for spec in case.frames[1:16])
+
+    # the two full-width frames follow each other without a gap
+    assert timing[17].sof == timing[16].sof + 1920 * 129
+    assert valid[timing[16].sof:].all() and len(words) - timing[16].sof == 2 * 1920 * 129
+
+
+def test_bist_case_has_a_sweep_window():
+    case = gen.case_bist()
+    _, timing, program, _ = stream_shape(case)
+    rises = [event[0] for event in program if event[2] == cm.BIST_HIGH]
+    falls = [event[0] for event in program if event[2] == cm.BIST_LOW]
+    assert len(rises) == len(falls) == 2
+    # the bench writes and reads every one of the 1,856 SRAM words after two dead cycles
+    assert falls[1] - rises[1] >= 2 + 2 * (3 * 512 + 5 * 64)
+    last_pixel = timing[5].sof - case.frames[5].gap
+    assert rises[1] - last_pixel > 16 * 66 and timing[5].sof - falls[1] >= cm.BIST_MARGIN
+
+
 def test_hex_format():
     text = gen.hex_bytes(np.array([0x1_2345_6789, 5], dtype=np.uint64), 9)
     assert text == b"123456789\n000000005\n"

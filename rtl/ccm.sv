@@ -89,6 +89,8 @@ module ccm #(
   logic [63:0] sb_bist_rdata;
   logic [15:0] zt_bist_rdata;
   logic [63:0] west_rdata;
+  logic [63:0] channel_w_rdata;
+  logic [63:0] bsr_bus_rdata;
   logic [63:0] east_rdata;
   logic [63:0] north_rdata;
 
@@ -439,17 +441,32 @@ module ccm #(
     .north_rdata      (north_rdata)
   );
 
-  // bist read-back buses of the west tower, the east tower and the north row
+  // bist read-back buses of the west tower, the east tower and the north row. In the west
+  // tower u_gg and u_wc face channel W and u_bsr faces north, so each side has its own
+  // register and the two join on the way to the BIST port.
   ccm_bist_bus #(
-    .WORDS (3),
-    .CODES ({3'd4, 3'd3, 3'd2})
+    .WORDS (2),
+    .CODES ({3'd4, 3'd3})
   ) u_bist_west (
     .clk   (clk),
     .rst_n (core_rst_n),
     .sel   (bist_rd_sel),
-    .words ({wc_bist_rdata, gg_bist_rdata, bsr_rdata}),
-    .rdata (west_rdata)
+    .words ({wc_bist_rdata, gg_bist_rdata}),
+    .rdata (channel_w_rdata)
   );
+
+  ccm_bist_bus #(
+    .WORDS (1),
+    .CODES (3'd2)
+  ) u_bist_bsr (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .sel   (bist_rd_sel),
+    .words (bsr_rdata),
+    .rdata (bsr_bus_rdata)
+  );
+
+  assign west_rdata = channel_w_rdata | bsr_bus_rdata;
 
   ccm_bist_bus #(
     .WORDS (2),

@@ -7,7 +7,8 @@ BENCH_MODELS := \
 	$(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	tb/models/sg13g2_slgcp_1.v
 BENCH_SOURCES := $(BENCH_MODELS) $(sort $(wildcard rtl/*.sv)) tb/ccm_tb_pkg.sv tb/ccm_tb.sv
-BENCH_RUNS := workload commits sizes flat clamp errors bist ahb reset_core reset_ahb
+BENCH_RUNS := workload commits sizes widths flat clamp errors bist bist_commit ahb \
+	reset_core reset_ahb
 BENCH_PERIOD_NS := 8.695
 BENCH_VERILATOR := verilator --binary --timing -j 2 --threads 1 -Wno-fatal --assert \
 	-DFUNCTIONAL --timescale 1ns/1ps --top-module ccm_tb
@@ -44,7 +45,7 @@ bench: bench-build
 		$$failed $(words $(BENCH_RUNS)); \
 	test $$failed -eq 0
 
-# two 1920 x 1080 frames, written by the model's generator into build/cases
+# two 1920 x 1080 frames, written by the model's generator into build/bench/cases
 $(BENCH_DIR)/full_hd/ccm_tb: $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)/full_hd
 	$(BENCH_VERILATOR) -DCCM_TB_CASE_WORDS=8388608 -Mdir $(BENCH_DIR)/full_hd -o ccm_tb \
@@ -53,9 +54,11 @@ $(BENCH_DIR)/full_hd/ccm_tb: $(BENCH_SOURCES)
 
 bench-full-hd: $(BENCH_DIR)/full_hd/ccm_tb full-hd-cases
 	@for kind in pix exp reg; do \
-		test -f build/cases/full_hd.$$kind.hex || { echo "build/cases/full_hd.$$kind.hex is missing"; exit 1; }; \
+		test -f $(BENCH_DIR)/cases/full_hd.$$kind.hex || { echo "$(BENCH_DIR)/cases/full_hd.$$kind.hex is missing"; exit 1; }; \
 	done
+	@start=$$(date +%s.%N); \
 	$(BENCH_DIR)/full_hd/ccm_tb +test=full_hd +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/full_hd/run.log 2>&1; \
 		grep -v '^- ' $(BENCH_DIR)/full_hd/run.log | tail -n 4; \
+		printf 'full_hd %.1f s\n' $$(echo "$$(date +%s.%N) - $$start" | bc); \
 		test "$$(grep -v '^- ' $(BENCH_DIR)/full_hd/run.log | tail -n 1)" = "BENCH PASS" \
-		&& ! grep -q -e "BENCH FAIL" -e "%Error" $(BENCH_DIR)/full_hd/run.log
+		&& ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $(BENCH_DIR)/full_hd/run.log

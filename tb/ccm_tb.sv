@@ -1,5 +1,5 @@
 `ifndef CCM_TB_CASE_WORDS
-`define CCM_TB_CASE_WORDS 524288
+`define CCM_TB_CASE_WORDS 1048576
 `endif
 
 module ccm_tb;
@@ -338,10 +338,44 @@ module ccm_tb;
   logic [63:0] bist_memory [0:7][0:511];
   logic bist_written [0:7][0:511];
   logic [63:0] bist_expect [longint];
+  logic [11:0] bist_expect_word [longint];
   int bist_reads = 0;
+
+  // read-back coverage: words, memories, and memories read in consecutive cycles
+  localparam int BIST_WORDS = 3 * 512 + 5 * 64;
+  localparam int BIST_SWEEP_SLOTS = 2 * BIST_WORDS;
+  logic bist_checked [0:7][0:511];
+  logic bist_pair_seen [0:7][0:7];
+  int bist_select_reads [0:7];
+  longint bist_last_read_cycle = -2;
+  logic [2:0] bist_last_select = '0;
+
+  initial
+    for (int s = 0; s < 8; s++) begin
+      bist_select_reads[s] = 0;
+      for (int a = 0; a < 512; a++)
+        bist_checked[s][a] = 1'b0;
+      for (int t = 0; t < 8; t++)
+        bist_pair_seen[s][t] = 1'b0;
+    end
 
   function automatic int bist_address_bits(logic [2:0] select);
     return (select <= 3'd1 || select == 3'd7) ? 9 : 6;
+  endfunction
+
+  function automatic int bist_depth(logic [2:0] select);
+    return 1 << bist_address_bits(select);
+  endfunction
+
+  function automatic void note_bist_read(logic [11:0] word);
+    logic [2:0] select;
+    select = word[11:9];
+    bist_checked[select][word[8:0]] = 1'b1;
+    bist_select_reads[select]++;
+    if (bist_last_read_cycle == clk_cycle - 1)
+      bist_pair_seen[bist_last_select][select] = 1'b1;
+    bist_last_read_cycle = clk_cycle;
+    bist_last_select = select;
   endfunction
 
   function automatic logic [63:0] bist_data_mask(logic [2:0] select);
@@ -355,6 +389,7 @@ module ccm_tb;
       latency_queue.delete();
       bist_history <= 3'b000;
       bist_expect.delete();
+      bist_expect_word.delete();
     end else begin
       logic [33:0] entry;
       logic [2:0] history;
@@ -394,6 +429,7 @@ module ccm_tb;
               fail($sformatf("bench reads BIST word %0d of memory %0d before writing it",
                              address, bist_sel));
             bist_expect[clk_cycle + 5] = bist_memory[bist_sel][address];
+            bist_expect_word[clk_cycle + 5] = {bist_sel, 9'(address)};
           end
         end
       end
@@ -439,6 +475,8 @@ module ccm_tb;
       if (bist_expect.exists(clk_cycle)) begin
         expected_dout = bist_expect[clk_cycle];
         bist_expect.delete(clk_cycle);
+        note_bist_read(bist_expect_word[clk_cycle]);
+        bist_expect_word.delete(clk_cycle);
         bist_reads++;
       end
       if (bist_dout !== expected_dout)
@@ -657,6 +695,41 @@ module ccm_tb;
     return word;
   endfunction
 
+  // every word of every memory written, then read back so that each ordered pair of
+  // memories, a memory with itself included, meets in consecutive cycles
+  int sweep_address [0:7];
+
+  function automatic void push_sweep_read(logic [2:0] select);
+    bist_ops.push_back(bist_request(1'b1, 1'b0, select, bist_word(select, sweep_address[select]), '0, '0));
+    sweep_address[select]++;
+  endfunction
+
+  function automatic void plan_bist_sweep();
+    logic left;
+
+    for (int s = 0; s < 8; s++)
+      for (int a = 0; a < bist_depth(3'(s)); a++)
+        bist_ops.push_back(bist_request(1'b1, 1'b1, 3'(s), bist_word(3'(s), a),
+                                        {$urandom(), $urandom()}, '1));
+
+    for (int s = 0; s < 8; s++)
+      sweep_address[s] = 0;
+    for (int first = 0; first < 8; first++)
+      for (int second = 0; second < 8; second++) begin
+        push_sweep_read(3'(first));
+        push_sweep_read(3'(second));
+      end
+    left = 1'b1;
+    while (left) begin
+      left = 1'b0;
+      for (int s = 0; s < 8; s++)
+        if (sweep_address[s] < bist_depth(3'(s))) begin
+          push_sweep_read(3'(s));
+          left = 1'b1;
+        end
+    end
+  endfunction
+
   // a window of length cycles with bist_en high: written, masked and read back
   function automatic void plan_bist_window(int length, int rounds_wanted);
     int slots;
@@ -673,6 +746,10 @@ module ccm_tb;
     slots = length - 2;
     used = 0;
     round = 0;
+    if (slots >= BIST_SWEEP_SLOTS) begin
+      plan_bist_sweep();
+      used = BIST_SWEEP_SLOTS;
+    end
     for (int s = 0; s < 8; s++)
       order[s] = 3'(7 - s);
     while (slots - used >= 24 && (rounds_wanted == 0 || round < rounds_wanted)) begin
@@ -1102,6 +1179,30 @@ module ccm_tb;
       abort_run($sformatf("CORE_STATUS gives NUM_MATRICES %0d", matrices));
   endtask
 
+  // a run with BIST reads has read back every memory, and the bist run every word of each
+  function automatic void check_bist_coverage();
+    int words;
+    int pairs;
+
+    if (bist_reads == 0)
+      return;
+    words = 0;
+    pairs = 0;
+    for (int s = 0; s < 8; s++) begin
+      if (bist_select_reads[s] == 0)
+        fail($sformatf("no BIST read of memory %0d was checked", s));
+      for (int a = 0; a < bist_depth(3'(s)); a++)
+        words += int'(bist_checked[s][a]);
+      for (int t = 0; t < 8; t++)
+        pairs += int'(bist_pair_seen[s][t]);
+    end
+    $display("FIGURE bist_words_read %0d", words);
+    $display("FIGURE bist_read_pairs %0d", pairs);
+    if (test_name == "bist" && (words != BIST_WORDS || pairs != 64))
+      fail($sformatf("bench: the bist run read back %0d of %0d words and %0d of 64 memory pairs",
+                     words, BIST_WORDS, pairs));
+  endfunction
+
   task automatic finish_run(logic throughput = 1'b0);
     clk_cycles(40);
     hclk_cycles(8);
@@ -1118,6 +1219,7 @@ module ccm_tb;
     if (throughput && outputs_valid > 0)
       $display("FIGURE pixels_per_cycle %0.4f",
                real'(outputs_valid) / real'(last_valid_cycle - first_valid_cycle + 1));
+    check_bist_coverage();
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -1396,6 +1498,7 @@ module ccm_tb;
   endtask
 
   localparam logic [31:0] SIZE_64_104 = {5'd0, 11'd104, 5'd0, 11'd64};
+  localparam logic [31:0] SIZE_128_104 = {5'd0, 11'd104, 5'd0, 11'd128};
 
   int reset_matrix [9] = '{300, -30, -14, -20, 290, -14, -10, -40, 306};
   int ahb_reset_matrix [9] = '{200, 60, -4, 10, 230, 16, -30, 22, 264};
@@ -1735,6 +1838,91 @@ module ccm_tb;
     read_expect(STATUS_ADDR, 32'h5, '1, "after the frames that follow BIST");
   endtask
 
+  // A commit sampled by a start of frame, then BIST before the statistics unit has taken it.
+  // The commit is taken, but the zone table stays uncommitted, so no frame after BIST uses the
+  // grid until firmware writes the table and commits again
+  task automatic test_bist_commit();
+    int coefficients [9];
+    ahb_resp_t resp_during_bist;
+    logic [31:0] rdata_during_bist;
+    int changed [9] = '{236, 40, -20, 6, 262, -12, -30, 18, 280};
+
+    start_watchdog(4.0e6);
+    start_block();
+    read_matrices();
+    irq_must = 0;
+
+    // settings with every zone position 0, so the grid gives position 0
+    write_ok(FRAME_SIZE_ADDR, SIZE_128_104);
+    write_ok(REGULARIZATION_ADDR, 32'd100);
+    write_ok(ZONE_STEP_ADDR, 32'h3C00_3A00);
+    write_ok(DEFAULT_POSITION_ADDR, 32'h2C3);
+    for (int m = 0; m < matrices; m++) begin
+      for (int k = 0; k < 9; k++)
+        coefficients[k] = ahb_test_coefficient(m, k);
+      program_matrix(m, coefficients);
+    end
+    for (int z = 0; z < ZONES; z++)
+      write_ok(zone_address(z), 32'h0, "zone");
+    commit();
+    queue_frame(0, 128, 104, 40, 1'b1);
+    queue_frame(1, 128, 104);
+    wait_commit_taken();
+    wait_stream(1, 8);
+    read_core_status(3'b011, 3'b111, "frame 1");
+
+    // new default position and matrix, sampled by the start of frame 2
+    write_ok(DEFAULT_POSITION_ADDR, 32'h0A5);
+    program_matrix(matrices - 1, changed);
+    commit();
+    queue_frame(2, 128, 104);
+    wait_stream(2, 0);
+    read_expect(CTRL_ADDR, 32'h1, '1, "sampled by frame 2, before the statistics unit takes it");
+
+    // frame 1's flush is still running when bist_en rises
+    plan_bist_window(400, 0);
+    clk_cycles(6);
+    read_core_status(3'b100, 3'b110, "during BIST");
+    write_expect(CTRL_ADDR, 32'h1, RESP_ERROR, "during BIST");
+    ahb_access(1'b0, zone_address(3), '0, resp_during_bist, rdata_during_bist);
+    if (resp_during_bist != RESP_ERROR)
+      fail($sformatf("zone table read during BIST: %s", resp_name(resp_during_bist)));
+    if (bist_ops.size() < 4)
+      fail("bench: the BIST window ended before the accesses meant for it");
+    while (bist_ops.size() != 0)
+      clk_sync();
+    clk_cycles(8);
+    wait_commit_taken();
+    read_core_status(3'b000, 3'b110, "after BIST took the sampled commit");
+
+    // frames of the same size: 3 follows BIST, 4 and 5 follow frames without a committed table
+    queue_frame(3, 128, 104);
+    queue_frame(4, 128, 104, 40, 1'b1);
+    queue_frame(5, 128, 104);
+    wait_stream(3, 8);
+    read_core_status(3'b000, 3'b111, "frame 3, after BIST");
+    wait_stream(4, 8);
+    read_core_status(3'b000, 3'b111, "frame 4, after a frame without a committed zone table");
+    wait_stream(5, 8);
+    read_core_status(3'b000, 3'b111, "frame 5, after a frame without a committed zone table");
+
+    // a new table and commit, then one complete frame before the grid is used
+    for (int z = 0; z < ZONES; z++)
+      write_ok(zone_address(z), 32'h0, "zone");
+    commit();
+    queue_frame(6, 128, 104);
+    queue_frame(7, 128, 104);
+    wait_commit_taken();
+    wait_stream(6, 40);
+    read_core_status(3'b010, 3'b111, "frame 6, which takes the new commit");
+    wait_stream(7, 8);
+    read_core_status(3'b011, 3'b111, "frame 7");
+    stream_frames_until_done();
+    clk_cycles(2000);
+    read_expect(STATUS_ADDR, 32'h5, 32'h7, "after the frames");
+    finish_run();
+  endtask
+
   // a bist_en pulse of one cycle lets no BIST request through, so the zone table keeps its words
   function automatic void bist_pulse();
     bist_op_t op;
@@ -1828,6 +2016,7 @@ module ccm_tb;
   // a core reset alone, in mid-frame and in mid-transfer
   task automatic test_reset_core();
     logic [31:0] value;
+    ahb_resp_t first_resp;
     int id;
     realtime release_time;
     realtime bound;
@@ -1872,7 +2061,8 @@ module ccm_tb;
     write_expect(zone_address(4), 32'h44, RESP_ERROR, "core in reset");
     clk_cycles(3);
 
-    // the first cycle after the release already carries a transfer
+    // the first cycle after the release already carries a transfer, to ZONE_STEP, and the
+    // retries go to REGULARIZATION, so that a first transfer ended ERROR is seen to change nothing
     @(posedge hclk);
     #1.0;
     avoid_clk_edges();
@@ -1880,9 +2070,19 @@ module ccm_tb;
     release_time = $realtime;
     bound = release_time + 3.0 * clk_period + 6.0 * hclk_period;
     done = 1'b0;
+    first_resp = RESP_ABORT;
     for (int attempt = 0; attempt < 12 && !done; attempt++) begin
-      ahb_post(1'b1, REGULARIZATION_ADDR, 32'h1234, id);
+      if (attempt == 0)
+        ahb_post(1'b1, ZONE_STEP_ADDR, 32'h0ABC_0DEF, id);
+      else
+        ahb_post(1'b1, REGULARIZATION_ADDR, 32'h1234, id);
       ahb_wait(id);
+      if (attempt == 0) begin
+        first_resp = ahb_result_resp[id];
+        if (ahb_result_time[id] - release_time > hclk_period)
+          fail($sformatf("bench: the first transfer was addressed %0.3f ns after the core reset ended",
+                         ahb_result_time[id] - release_time));
+      end
       if (ahb_result_resp[id] == RESP_OKAY)
         done = 1'b1;
       else if (ahb_result_time[id] > bound)
@@ -1892,9 +2092,15 @@ module ccm_tb;
     if (!done)
       fail("no transfer performed after the core reset");
     else
-      $display("core reset: transfer performed when addressed %0.3f ns after the release",
-               ahb_result_time[id] - release_time);
-    read_expect(REGULARIZATION_ADDR, 32'h1234, '1, "written after the core reset");
+      $display("core reset: first transfer %s, transfer performed when addressed %0.3f ns after the release",
+               resp_name(first_resp), ahb_result_time[id] - release_time);
+    if (first_resp == RESP_OKAY) begin
+      read_expect(ZONE_STEP_ADDR, 32'h0ABC_0DEF, '1, "written in the first cycle after the core reset");
+      read_expect(REGULARIZATION_ADDR, 32'h0, '1, "after the core reset");
+    end else begin
+      read_expect(ZONE_STEP_ADDR, 32'h0, '1, "write refused in the first cycle after the core reset");
+      read_expect(REGULARIZATION_ADDR, 32'h1234, '1, "written after the core reset");
+    end
     read_expect(IRQ_ENABLE_ADDR, 32'h7, '1, "write refused during the core reset");
     read_expect(FRAME_SIZE_ADDR, {5'd0, 11'd1080, 5'd0, 11'd1920}, '1, "after the core reset");
     read_expect(DEFAULT_POSITION_ADDR, 32'h0, '1, "after the core reset");
@@ -2005,8 +2211,14 @@ module ccm_tb;
     finish_run();
   endtask
 
+  function automatic void check_first_cycle(int id, realtime release_time);
+    if (!ahb_result_time.exists(id) || ahb_result_time[id] - release_time > hclk_period)
+      fail("bench: the transfer after the AHB reset was not addressed in its first hclk cycle");
+  endfunction
+
   // an AHB reset alone, while the core streams
   task automatic test_reset_ahb();
+    realtime release_time;
     int id;
     int ids [$];
     int cut;
@@ -2052,8 +2264,10 @@ module ccm_tb;
     hclk_cycles(3);
     #1.0;
     hresetn = 1'b1;
+    release_time = $realtime;
     ahb_post(1'b1, REGULARIZATION_ADDR, 32'hBEEF, id);
     ahb_wait(id);
+    check_first_cycle(id, release_time);
     if (ahb_result_resp[id] != RESP_OKAY)
       fail($sformatf("transfer in the first cycle after the AHB reset: %s",
                      resp_name(ahb_result_resp[id])));
@@ -2102,8 +2316,10 @@ module ccm_tb;
     hclk_cycles(2);
     #1.0;
     hresetn = 1'b1;
+    release_time = $realtime;
     ahb_post(1'b1, zone_address(5), 32'h7777, id);
     ahb_wait(id);
+    check_first_cycle(id, release_time);
     if (ahb_result_resp[id] != RESP_OKAY)
       fail($sformatf("zone write in the first cycle after the AHB reset: %s",
                      resp_name(ahb_result_resp[id])));
@@ -2181,10 +2397,11 @@ module ccm_tb;
     void'($value$plusargs("test=%s", test_name));
     $display("test %s, clk period %0.3f ns", test_name, clk_period);
     case (test_name)
-      "workload", "commits", "sizes", "flat", "clamp", "errors", "bist":
+      "workload", "commits", "sizes", "flat", "clamp", "errors", "bist", "widths":
         run_case("tests/cases", test_name);
-      "full_hd": run_case("build/cases", "full_hd");
+      "full_hd": run_case("build/bench/cases", "full_hd");
       "ahb": test_ahb();
+      "bist_commit": test_bist_commit();
       "reset_core": test_reset_core();
       "reset_ahb": test_reset_ahb();
       default: abort_run({"unknown test ", test_name});
