@@ -78,9 +78,9 @@ routed-timing: finish
 # target fails at the end if any part failed.
 signoff: all finish power-sources routed-picture
 	@failed=""; \
-	signoff run signoff/ccm.toml -j 8 --out $(SIGNOFF_OUT)/ccm || failed="$$failed signoff"; \
+	signoff run signoff/ccm.toml -j 12 --record --out $(SIGNOFF_OUT)/ccm || failed="$$failed signoff"; \
 	for target in routed-timing rc-correlation rc-correlation-bad clock-report clock-report-bad \
-	  stage-margins stage-margins-bad handoff handoff-bad; do \
+	  stage-margins stage-margins-bad handoff handoff-bad handoff-readback-bad; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

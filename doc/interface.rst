@@ -116,41 +116,115 @@ and follows a change of ``STATUS`` or ``IRQ_ENABLE`` one ``hclk`` cycle later.
 Where requests meet
 -------------------
 
-================================ =======================================================================
-Requests                          Outcome
-================================ =======================================================================
-AHB write and the pixel stream    a shadow write never reaches the pixel path before a commit is taken
-commit and start of frame         the commit is sampled by the first start-of-frame pixel at stage 0
-                                  after the write to ``CTRL`` has been performed in the core
-commit and the statistics flush   taken by the statistics unit only after the flush, or at once when the
-                                  previous frame ended early
-shadow write while pending        ERROR, nothing changes
-zone table, AHB and statistics    the statistics unit has priority, the AHB access waits
-zone table and BIST               ERROR while BIST is active
-frame-done and STATUS clear       a set and a write-1-to-clear in the same ``hclk`` cycle leave the bit set
-BIST entry in mid-frame           functional SRAM accesses stop, the frame is cleared for the
-                                  coefficient-valid state, the zone table's committed state is cleared
-                                  and a pending commit is cancelled
-BIST exit                         functional accesses resume three cycles after ``bist_en`` falls, the
-                                  next frame uses the default position until firmware commits a zone
-                                  table and a complete frame has followed
-================================ =======================================================================
+A commit is pending from the write of ``CTRL.COMMIT`` until it is taken, and ``CTRL.COMMIT`` reads 1 for
+that time. BIST is active from the first ``clk`` edge that samples ``bist_en`` high until the third edge
+that samples it low in a row, and ``CORE_STATUS`` bit 2 reads 1 for that time. An AHB access reaches the
+core some ``clk`` cycles after its address phase, a number that depends on the phase of the two clocks. The
+order of an AHB access and an event on ``clk`` within that crossing is therefore free at the ports, and
+each row below gives the outcome for either order where it matters.
+
+Commit and frames
+~~~~~~~~~~~~~~~~~
+
+=================================== ===================================================================
+Requests                            Outcome
+=================================== ===================================================================
+commit and start of frame           the commit is sampled by the first start-of-frame pixel to reach
+                                    stage 0 in a cycle after the core has performed the write to
+                                    ``CTRL``. A start of frame in the same cycle as that write does not
+                                    sample it, and the next one does. At the ports, a write that
+                                    arrives while a start of frame is presented is sampled by that
+                                    start of frame or the next, and the order is free.
+                                    ``STATUS.COMMIT_TAKEN`` tells firmware when it has been taken.
+commit and the statistics flush     taken by the statistics unit only after the flush, or at once when
+                                    the previous frame ended early
+second commit while pending         ERROR, nothing changes
+shadow register or matrix write     ERROR, nothing changes. The pixel path reads only the active
+while pending                       settings, which change when the commit is taken, so an AHB write
+                                    never meets a pixel.
+shadow register or matrix read      returns the shadow value at any time. The active matrix table and
+                                    the active settings cannot be read.
+commit and BIST                     ``bist_en`` sampled high cancels a commit that no start of frame has
+                                    sampled, and no commit-taken event follows. A commit that a start of
+                                    frame has sampled but the statistics unit has not yet taken is taken
+                                    and reported, without the zone table's committed state. A write to
+                                    ``CTRL`` while BIST is active gets ERROR.
+frame-done and ``STATUS`` clear     a set and a write-1-to-clear in the same ``hclk`` cycle leave the
+                                    bit set
+=================================== ===================================================================
+
+Zone table
+~~~~~~~~~~
+
+The zone table SRAM holds two banks. The statistics unit reads one of them and the AHB slave reaches the
+other, the firmware bank. The banks swap when the statistics unit takes a commit.
+
+=================================== ===================================================================
+Requests                            Outcome
+=================================== ===================================================================
+AHB access and a statistics read    the statistics read goes first, and the AHB access waits for a
+in the same cycle                   cycle without one
+AHB write while a commit is         ERROR, nothing changes
+pending
+AHB read while a commit is pending  returns the word of the bank that is the firmware bank in the cycle
+                                    the access is served. That is the table firmware wrote until the
+                                    statistics unit takes the commit, and the table used before the
+                                    commit after that. The order is free.
+AHB read after a commit is taken    returns the table that was in use before the commit, because the
+                                    banks have swapped
+AHB access while BIST is active     ERROR, nothing changes
+AHB access that BIST overtakes      ``bist_en`` sampled high while the access crosses to ``clk`` either
+                                    ends it with ERROR and no change, or lets it end with OKAY, fully
+                                    performed. Which of the two is free. A write is never partly done.
+=================================== ===================================================================
+
+SRAMs under BIST
+~~~~~~~~~~~~~~~~
+
+=================================== ===================================================================
+Requests                            Outcome
+=================================== ===================================================================
+BIST entry in mid-frame             functional SRAM accesses stop at the first edge that samples
+                                    ``bist_en`` high, the frame is cleared for the coefficient-valid
+                                    state, the zone table's committed state is cleared and a pending
+                                    commit is cancelled. Pixels keep flowing with their latency.
+BIST request and functional access  never in the same cycle. Both kinds of access are off in the cycle
+                                    before and after each change of the SRAMs' ``A_BIST_EN``.
+BIST request too early              dropped, with no access and no read data, when ``bist_en`` has not
+                                    been sampled high at the request's edge and the two edges before
+BIST exit                           functional accesses resume three cycles after ``bist_en`` falls.
+                                    The next frame uses the default position until firmware commits a
+                                    zone table and a complete frame has followed.
+register and matrix access during   performed as usual, except the zone table and writes to ``CTRL``
+BIST                                (ERROR, see above)
+``bist_wen`` and ``bist_ren`` in    passed to the selected SRAM as they are. The outcome is the SRAM's
+one request                         and is not specified, so the BIST controller must not request both.
+BIST requests in consecutive cycles served in order, one a cycle, to the same or another SRAM
+=================================== ===================================================================
 
 Resets
 ------
 
 A core reset (``rst_n``) alone
-    The core's registers return to their reset values, ``pix_out_valid`` is low and the AHB slave answers
-    ERROR. A transfer pending in the bridge ends with ERROR. ``STATUS`` and ``irq`` keep their values and
-    no status bit is set by the reset. After the reset ends, transfers get ERROR until the ``hclk`` side's
-    view of the core reset is released, at most 3 ``clk`` cycles and 6 ``hclk`` cycles later, and are then
-    performed.
+    The core's registers return to their reset values, the shadow and active matrix tables to the
+    identity, ``pix_out_valid`` is low and the AHB slave answers ERROR. A pending commit is cancelled
+    without a commit-taken event, and the statistics of the current frame are discarded. A transfer
+    pending in the bridge ends with ERROR. If it was a zone table write, its word may or may not have been
+    written. The zone table keeps its words, but its committed state is cleared and the firmware bank
+    after the reset need not be the one before it, so firmware writes the whole table and commits again.
+    ``STATUS`` and ``irq`` keep their values and no status bit is set by the reset. After the reset ends,
+    transfers get ERROR until the ``hclk`` side's view of the core reset is released, at most 3 ``clk``
+    cycles and 6 ``hclk`` cycles later, and are then performed. A transfer addressed within that time ends
+    either way, ERROR with no change or OKAY and performed.
 
 An AHB reset (``hresetn``) alone
     ``STATUS`` and ``IRQ_ENABLE`` clear, ``irq`` is low, ``hreadyout`` is high and ``hresp`` is low. The core
     keeps processing pixels with its current settings, and an access that the reset cut off is either
-    performed or dropped. A transfer in the first cycle after the reset ends is accepted and held until
-    the bridge's empty handshake is done, and is then performed. No status bit is set by the reset.
+    performed or dropped. A pending commit stays pending and is taken as usual, but its commit-taken event
+    is lost if it reaches ``hclk`` during the reset or within four ``hclk`` cycles after it ends, and so
+    are frame-done and frame-error events. A transfer in the first cycle after the reset ends is accepted
+    and held until the bridge's empty handshake is done, and is then performed. No status bit is set by
+    the reset.
 
 BIST port
 ---------

@@ -28,7 +28,13 @@ BIST access ``ccm_bist``  BIST port registers, SRAM access windows, read-data mu
 
 SRAMs, clock gates, synchronizers and the reset synchronizer are behind the wrappers ``ccm_sram_512x64``,
 ``ccm_sram_64x64``, ``ccm_sram_512x16``, ``ccm_clock_gate``, ``ccm_sync`` and ``ccm_reset_sync``.
-The parameter ``NUM_MATRICES`` sets the number of calibrated matrices (4 to 12).
+The parameter ``NUM_MATRICES`` sets the number of calibrated matrices (4 to 12). It is 4, the lowest
+value that the requirements accept, and the block still synthesizes to 42,499 cells by sign-off's count
+(33,883 logic cells without buffers) at the RTL of the first full pass. That is the planned size of the
+block. The requirements' estimate of about 31,000 cells was low, mostly for the apply unit's 216-bit
+matrix table and its nine multipliers, and the design is neither padded nor cut to meet it. The lock's
+ceiling of 62,000 cells is twice the estimate, and the size check holds the synthesized count to 1.5
+times that.
 
 Frame geometry
 --------------

@@ -22,6 +22,14 @@ if {$::env(CCM_VIEW_STEP) eq "abstract"} {
     error "$fills fill shapes on TopMetal2"
   }
 
+  # The fill cell names come from the generated set-up. A name that is not a master would
+  # leave fill cells in the netlists without a word from write_verilog.
+  foreach cell $::env(FILL_CELLS) {
+    if {[[ord::get_db] findMaster $cell] eq "NULL"} {
+      error "fill cell $cell is not in the libraries"
+    }
+  }
+
   # netlists
   write_verilog -remove_cells $::env(FILL_CELLS) $out/ccm.v
   write_verilog -include_pwr_gnd -remove_cells $::env(FILL_CELLS) $out/ccm_pg.v

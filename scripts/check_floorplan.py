@@ -11,10 +11,10 @@ UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.015
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.02
-STREET_UM = 80.0
-SOUTH1_GAP_UM = 40.0
-CHANNEL_UM = 240.0
 CHANNEL_TOLERANCE_UM = 10.0
+NORTH_GAP_MAX_UM = 25.0
+COURTYARD_MIN_UM = 500.0
+MOUTH_DEPTH_UM = 20.0
 ALIGN_UM = 1.0
 HALO_MIN_UM = 5.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -22,15 +22,18 @@ CHAINS = 9
 FABRIC_CHAIN = 8
 
 MACROS = {
+    "u_zt": ("RM_IHPSG13_1P_512x16_c2_bm_bist", "R0"),
     "u_cg0": ("RM_IHPSG13_1P_512x64_c2_bm_bist", "R0"),
     "u_cg1": ("RM_IHPSG13_1P_512x64_c2_bm_bist", "R0"),
     "u_gg": ("RM_IHPSG13_1P_64x64_c2_bm_bist", "MX"),
-    "u_wc": ("RM_IHPSG13_1P_64x64_c2_bm_bist", "MX"),
-    "u_sa": ("RM_IHPSG13_1P_64x64_c2_bm_bist", "R0"),
-    "u_sb": ("RM_IHPSG13_1P_64x64_c2_bm_bist", "R0"),
+    "u_wc": ("RM_IHPSG13_1P_64x64_c2_bm_bist", "R0"),
     "u_bsr": ("RM_IHPSG13_1P_64x64_c2_bm_bist", "MX"),
-    "u_zt": ("RM_IHPSG13_1P_512x16_c2_bm_bist", "MX"),
+    "u_sa": ("RM_IHPSG13_1P_64x64_c2_bm_bist", "MX"),
+    "u_sb": ("RM_IHPSG13_1P_64x64_c2_bm_bist", "R0"),
 }
+NORTH_ROW = ["u_zt", "u_cg0", "u_cg1"]
+WEST_TOWER = ["u_gg", "u_wc", "u_bsr"]
+EAST_TOWER = ["u_sa", "u_sb"]
 
 EDGES = {
     "west": ["pix_in_*", "clk", "rst_n"],
@@ -294,7 +297,11 @@ def check_floorplan(report, facts):
                 f"{utilization:.3f} of the core, target {UTILIZATION} +- {UTILIZATION_TOLERANCE}")
 
 
-def check_placed(report, facts, halo, settings):
+def separation(a, b):
+    return max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
+
+
+def check_placed(report, facts, settings):
     die = facts["die"]
     x0, y0, x1, y1 = facts["core"]
     aspect = (x1 - x0) / (y1 - y0)
@@ -317,40 +324,107 @@ def check_placed(report, facts, halo, settings):
     if len(boxes) != len(MACROS):
         return
 
-    cg0, cg1 = boxes["u_cg0"], boxes["u_cg1"]
-    gg, wc, sa, sb, bsr, zt = (boxes[name] for name in ("u_gg", "u_wc", "u_sa", "u_sb", "u_bsr", "u_zt"))
-    rows = {
-        "north row on the north edge, east-aligned": near(cg0[3], y1) and near(cg1[3], y1) and near(cg1[2], x1)
-        and cg0[2] <= cg1[0] and near(cg0[1], cg1[1]),
-        "south 1 on the south edge, east-aligned, 40 um apart": near(gg[1], y0) and near(wc[1], y0)
-        and near(wc[2], x1) and near(wc[0] - gg[2], SOUTH1_GAP_UM),
-        "south 2 across the channel, 80 um street": near(sa[1], sb[1]) and near(sb[0] - sa[2], STREET_UM)
-        and near(sb[0], wc[0]) and near(sa[1] - gg[3], CHANNEL_UM, CHANNEL_TOLERANCE_UM),
-        "south 3 back to back with south 2 at its west end": near(bsr[1], sa[3], 0.5) and near(bsr[0], sa[0]),
-        "zone table in the south-west corner": near(zt[0], x0) and near(zt[1], y0),
-    }
-    for label, ok in rows.items():
-        report.item(label, ok, "as placed" if ok else f"boxes {boxes}")
+    # north row
+    problems = []
+    for name in NORTH_ROW:
+        if not near(boxes[name][3], y1):
+            problems.append(f"{name} top at {boxes[name][3]:.2f}, core top {y1:.2f}")
+    bottoms = sorted({round(boxes[name][1], 2) for name in NORTH_ROW})
+    if bottoms[-1] - bottoms[0] > ALIGN_UM:
+        problems.append(f"bottoms at {bottoms}")
+    for west, east in zip(NORTH_ROW, NORTH_ROW[1:]):
+        if boxes[east][0] < boxes[west][2]:
+            problems.append(f"{east} not east of {west}")
+    if not near(boxes["u_cg1"][2], x1):
+        problems.append(f"u_cg1 east edge at {boxes['u_cg1'][2]:.2f}, core east edge {x1:.2f}")
+    report.item("north row on the north edge, east-aligned", not problems,
+                "; ".join(problems) or f"bottom at {bottoms[0]:.2f}, from x {boxes['u_zt'][0]:.2f} "
+                f"to {boxes['u_cg1'][2]:.2f}")
+    gaps = [boxes[east][0] - boxes[west][2] for west, east in zip(NORTH_ROW, NORTH_ROW[1:])]
+    report.item(f"north row gaps at most {NORTH_GAP_MAX_UM:g} um", all(0 <= gap <= NORTH_GAP_MAX_UM for gap in gaps),
+                ", ".join(f"{west} to {east} {gap:.2f} um"
+                          for west, east, gap in zip(NORTH_ROW, NORTH_ROW[1:], gaps)))
+
+    # west tower
+    gg, wc, bsr = (boxes[name] for name in WEST_TOWER)
+    channel_west = wc[1] - gg[3]
+    problems = [f"{name} west edge at {boxes[name][0]:.2f}, core west edge {x0:.2f}"
+                for name in WEST_TOWER if not near(boxes[name][0], x0)]
+    if not near(gg[1], y0):
+        problems.append(f"u_gg bottom at {gg[1]:.2f}, core bottom {y0:.2f}")
+    if not near(channel_west, settings["channel_west"], CHANNEL_TOLERANCE_UM):
+        problems.append(f"channel W {channel_west:.2f} um, plan {settings['channel_west']:g}")
+    if bsr[1] < wc[3]:
+        problems.append("u_bsr not above u_wc")
+    report.item("west tower of u_gg, channel W, u_wc and u_bsr, west-aligned", not problems,
+                "; ".join(problems) or f"channel W {channel_west:.2f} um, plan {settings['channel_west']:g} "
+                f"+- {CHANNEL_TOLERANCE_UM:g}")
+
+    # east tower
+    sa, sb = (boxes[name] for name in EAST_TOWER)
+    channel_east = sb[1] - sa[3]
+    problems = [f"{name} east edge at {boxes[name][2]:.2f}, core east edge {x1:.2f}"
+                for name in EAST_TOWER if not near(boxes[name][2], x1)]
+    if not near(sa[1], y0):
+        problems.append(f"u_sa bottom at {sa[1]:.2f}, core bottom {y0:.2f}")
+    if not near(channel_east, settings["channel_east"], CHANNEL_TOLERANCE_UM):
+        problems.append(f"channel E {channel_east:.2f} um, plan {settings['channel_east']:g}")
+    report.item("east tower of u_sa, channel E and u_sb, east-aligned", not problems,
+                "; ".join(problems) or f"channel E {channel_east:.2f} um, plan {settings['channel_east']:g} "
+                f"+- {CHANNEL_TOLERANCE_UM:g}")
+
+    # courtyard and spacing
+    court_x0 = max(boxes[name][2] for name in WEST_TOWER)
+    court_x1 = min(boxes[name][0] for name in EAST_TOWER)
+    report.item(f"courtyard at least {COURTYARD_MIN_UM:g} um wide", court_x1 - court_x0 >= COURTYARD_MIN_UM,
+                f"{court_x1 - court_x0:.2f} um from x {court_x0:.2f} to {court_x1:.2f}")
+
+    pairs = [(first, second, separation(boxes[first], boxes[second]))
+             for index, first in enumerate(MACROS) for second in list(MACROS)[index + 1:]]
+    close = [f"{first} and {second} {apart:.2f} um" for first, second, apart in pairs if apart < settings["gap"]]
+    nearest = min(pairs, key=lambda pair: pair[2])
+    report.item(f"macro spacing at least {settings['gap']:g} um", not close,
+                ", ".join(close) or f"closest {nearest[0]} and {nearest[1]} {nearest[2]:.2f} um")
 
     inside = all(box[0] >= x0 - 0.01 and box[1] >= y0 - 0.01 and box[2] <= x1 + 0.01 and box[3] <= y1 + 0.01
                  for box in boxes.values())
     report.item("macros inside the core", inside, "all" if inside else f"boxes {boxes}")
 
+    halo = settings["halo"]
     report.item("macro halo setting", halo >= HALO_MIN_UM, f"{halo} um, at least {HALO_MIN_UM}")
     intruding = [(name, row) for name, box in boxes.items() for row in facts["row"]
                  if overlaps(row, (box[0] - halo + 0.01, box[1] - halo + 0.01, box[2] + halo - 0.01, box[3] + halo - 0.01))]
-    report.item("no rows in macro halos", not intruding, f"{len(intruding)} rows inside a halo")
+    report.item("no rows in macro halos", not intruding,
+                f"{len(intruding)} rows inside a halo{', ' if intruding else ''}"
+                f"{', '.join(sorted({name for name, row in intruding}))}")
 
+    # channel mouths in the courtyard
     soft = [box for is_soft, box in facts["blockage"] if is_soft]
-    west_mouth = (gg[0] - 20.0, gg[3], gg[0], sa[1])
-    street = (sa[2], sa[3], sb[0], bsr[3])
-    report.item("soft blockage at the channel's west opening", any(overlaps(box, west_mouth) for box in soft),
-                f"{len(soft)} soft blockages")
-    report.item("soft blockage in the street to the middle band", any(overlaps(box, street) for box in soft),
-                f"{len(soft)} soft blockages")
+    west_end = max(gg[2], wc[2])
+    east_end = min(sa[0], sb[0])
+    mouths = {
+        "channel W's east mouth": (west_end, gg[3], west_end + MOUTH_DEPTH_UM, wc[1]),
+        "channel E's west mouth": (east_end - MOUTH_DEPTH_UM, sa[3], east_end, sb[1]),
+    }
+    for label, mouth in mouths.items():
+        covering = [box for box in soft if overlaps(box, mouth)]
+        report.item(f"soft blockage at {label}", bool(covering),
+                    f"{len(covering)} of {len(soft)} soft blockages, mouth {tuple(round(v, 2) for v in mouth)}")
 
+    # ports
+    north_bottom = min(boxes[name][1] for name in NORTH_ROW)
+    spans = {
+        "west": (1, max(boxes[name][3] for name in WEST_TOWER), north_bottom,
+                 "west ports between the west tower and the north row"),
+        "east": (1, max(boxes[name][3] for name in EAST_TOWER), north_bottom,
+                 "east ports between the east tower and the north row"),
+        "north": (0, die[0], boxes["u_zt"][0], "north ports west of u_zt"),
+        "south": (0, court_x0, court_x1, "south ports within the courtyard"),
+    }
     wrong = []
     unplaced = []
+    outside = {edge: [] for edge in EDGES}
+    extent = {edge: [] for edge in EDGES}
     layers = set()
     for port, shapes in facts["port"].items():
         edges = [edge for edge, patterns in EDGES.items() if any(fnmatch.fnmatchcase(port, p) for p in patterns)]
@@ -360,17 +434,26 @@ def check_placed(report, facts, halo, settings):
         if not shapes:
             unplaced.append(port)
             continue
-        layer, box = shapes[0]
-        layers.add(layer)
         edge = edges[0]
-        touching = {"west": near(box[0], die[0], 0.01), "east": near(box[2], die[2], 0.01),
-                    "south": near(box[1], die[1], 0.01), "north": near(box[3], die[3], 0.01)}
-        if not touching[edge]:
-            wrong.append(f"{port} ({edge} planned, at {box})")
-        elif edge == "south" and box[0] < zt[2]:
-            wrong.append(f"{port} (under the zone table)")
+        axis, low, high, label = spans[edge]
+        for layer, box in shapes:
+            layers.add(layer)
+            touching = {"west": near(box[0], die[0], 0.01), "east": near(box[2], die[2], 0.01),
+                        "south": near(box[1], die[1], 0.01), "north": near(box[3], die[3], 0.01)}
+            if not touching[edge]:
+                wrong.append(f"{port} ({edge} planned, at {box})")
+                break
+            extent[edge] += [box[axis], box[axis + 2]]
+            if box[axis] < low or box[axis + 2] > high:
+                outside[edge].append(f"{port} at {box[axis]:.2f}")
+                break
     report.item("every port placed", not unplaced, f"{len(unplaced)} unplaced {unplaced[:5]}")
     report.item("every port on its edge", not wrong, f"{len(facts['port'])} ports, wrong: {wrong[:5]}")
+    for edge, (axis, low, high, label) in spans.items():
+        placed = f"from {min(extent[edge]):.2f} to {max(extent[edge]):.2f}" if extent[edge] else "none placed"
+        report.item(label, bool(extent[edge]) and not outside[edge],
+                    f"{placed}, span {low:.2f} to {high:.2f}"
+                    f"{', outside: ' + ', '.join(outside[edge][:5]) if outside[edge] else ''}")
     report.item("pins on signal layers", layers <= set(SIGNAL_LAYERS), f"{sorted(layers)}")
 
     low, high = settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]
@@ -378,6 +461,7 @@ def check_placed(report, facts, halo, settings):
     report.item("grid layers", "TopMetal2" not in facts["grid_layers"] and "TopMetal1" in facts["grid_layers"],
                 f"{facts['grid_layers']}")
 
+    # scan chains
     chains = facts["chain"]
     report.item("scan chain count", len(chains) == CHAINS, f"{len(chains)} scan_in ports, plan {CHAINS}")
     total = 0
@@ -415,10 +499,14 @@ def main():
             if not Path(path).is_file():
                 raise Unreadable(f"no settings file {path}")
         settings = {name: make_setting(args.config, name)
-                    for name in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y")}
-        halo = min(float(settings["MACRO_ROWS_HALO_X"]), float(settings["MACRO_ROWS_HALO_Y"]))
+                    for name in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y",
+                                 "CCM_CHANNEL_W_UM", "CCM_CHANNEL_E_UM", "CCM_MACRO_GAP_UM")}
+        settings["halo"] = min(float(settings["MACRO_ROWS_HALO_X"]), float(settings["MACRO_ROWS_HALO_Y"]))
+        settings["channel_west"] = float(settings["CCM_CHANNEL_W_UM"])
+        settings["channel_east"] = float(settings["CCM_CHANNEL_E_UM"])
+        settings["gap"] = float(settings["CCM_MACRO_GAP_UM"])
         check_floorplan(report, dump(args.floorplan))
-        check_placed(report, dump(args.placed), halo, settings)
+        check_placed(report, dump(args.placed), settings)
     except (Unreadable, ValueError) as error:
         print(f"FAIL cannot check: {error}")
         print("check_floorplan: FAIL")

@@ -8,19 +8,27 @@ from pathlib import Path
 
 KIT = "ihp-sg13g2"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+# signals end at Metal5, below the kit tool configuration's TopMetal2: TopMetal1 carries the
+# block's grid and its supply pins, and TopMetal2 over the block belongs to the chip
 ROUTING_RANGE = ("Metal2", "Metal5")
 SUPPLY_LAYERS = ["TopMetal1", "TopMetal2"]
 VIA_LAYERS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
 CORNER_VIEWS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m55C"}
 STDCELL_VIEWS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 
-# barred beyond the kit's lists: the set-reset scan flop (no flop needs both) and the diode,
-# which only antenna repair places; the kit's tristate cells are barred too
+# barred beyond the platform's list: the set-reset scan flop (no flop needs both; the kit's
+# tool lists bar it too) and the diode, which only antenna repair places by name. The kit's
+# tristate cells are barred as well, because the block has no bus with several drivers.
 EXTRA_DONT_USE = ["sg13g2_sdfbbp_1", "sg13g2_antennanp"]
 
+# Hold repair is meant to use the delay cells and the two smallest buffers only. No flow step
+# reads HOLD_CELLS: repair_timing takes any buffer that is not barred, so the list records
+# the intent and is checked against the kit, nothing more.
 HOLD_CELLS = ["sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd3_1", "sg13g2_buf_1", "sg13g2_buf_2"]
 
-# global routing capacity kept back on each layer
+# Global routing capacity kept back on each layer, more than the platform's 0.05 on every layer,
+# so that congestion shows at global routing and not first in the detailed router. Metal2 and
+# Metal3 lose most, to the cells' pin access and the vias down to Metal1.
 LAYER_ADJUSTMENT = {"Metal2": 0.65, "Metal3": 0.5, "Metal4": 0.15, "Metal5": 0.15}
 
 
@@ -211,6 +219,13 @@ def main():
     if tool_tcl.find(" ".join(tie_high)) < 0 or tool_tcl.find(" ".join(tie_low)) < 0:
         raise KitError("tie cells differ between the kit's tool configurations")
 
+    min_buffer = make_values(stock_make, "MIN_BUF_CELL_AND_PORTS")
+    abc_driver = make_values(stock_make, "ABC_DRIVER_CELL")
+    abc_load = make_values(stock_make, "ABC_LOAD_IN_FF")
+    known(min_buffer[:1] + abc_driver, "synthesis buffer")
+    if len(min_buffer) != 3 or len(abc_driver) != 1 or len(abc_load) != 1:
+        raise KitError("synthesis buffer settings missing from the platform")
+
     clock_root = known(tcl_value(tool_tcl, "CTS_ROOT_BUFFER"), "clock root")
     clock_buffers = known(tcl_value(tool_tcl, "CTS_CLK_BUFFERS"), "clock buffer")
     hold = known(HOLD_CELLS, "hold fix")
@@ -244,7 +259,8 @@ def main():
           f"# ({rules.name} of the flow's platform), so that estimates and extraction share it.",
           "# capacitance (pF/um) of Metal2 to Metal5 is the platform's correlation in setRC.tcl,",
           "# and Metal1, which that table leaves at a placeholder, takes the technology LEF's",
-          "# CPERSQDIST times width plus both edges. Via resistance (kohm a cut) is the technology LEF's."]
+          "# CPERSQDIST times width plus both edges. Via resistance (kohm a cut) is the technology LEF's,",
+          "# ten times the platform's table on Via1 to Via4 (20 ohm against 2 ohm a cut)."]
     for index, layer in enumerate(order, start=1):
         if layer in correlated and layer != "Metal1":
             capacitance = correlated[layer][1]
@@ -277,13 +293,13 @@ def main():
     write(out / "fastroute.tcl", "\n".join(lines) + "\n")
 
     # metal fill ends at the block's supply layer, since TopMetal2 over the block is the chip's
-    fill = json.loads(need(stock / "fill.json").read_text())
-    dropped = [layer for layer in fill["layers"] if layer not in SIGNAL_LAYERS + SUPPLY_LAYERS[:1]]
+    fill_rules = json.loads(need(stock / "fill.json").read_text())
+    dropped = [layer for layer in fill_rules["layers"] if layer not in SIGNAL_LAYERS + SUPPLY_LAYERS[:1]]
     if dropped != SUPPLY_LAYERS[1:]:
         raise KitError(f"fill.json layers beyond the block: {dropped}, expected {SUPPLY_LAYERS[1:]}")
     for layer in dropped:
-        del fill["layers"][layer]
-    write(out / "fill.json", json.dumps(fill, indent=2) + "\n")
+        del fill_rules["layers"][layer]
+    write(out / "fill.json", json.dumps(fill_rules, indent=2) + "\n")
 
     write(out / "tapcell.tcl",
           "# IHP SG13G2 has no well taps or end caps: the cells tie their own wells.\n"
@@ -315,20 +331,21 @@ def main():
         "",
         listing("DONT_USE_CELLS", dont_use, "the platform's and the kit's lists, and tristates, diodes and the set-reset scan flop"),
         listing("FILL_CELLS", fill, "plain fill only: decap cells break M1.b when placed as fill"),
-        listing("DECAP_CELLS", decap),
+        listing("DECAP_CELLS", decap, "no step of the flow inserts decap cells"),
         "# no tap or end cap cells exist in the kit",
         "export TAP_CELL_NAME =",
         f"export TIEHI_CELL_AND_PORT = {' '.join(tie_high)}",
         f"export TIELO_CELL_AND_PORT = {' '.join(tie_low)}",
-        "export MIN_BUF_CELL_AND_PORTS = sg13g2_buf_1 A X",
+        f"export MIN_BUF_CELL_AND_PORTS = {' '.join(min_buffer)}",
+        "# not read by the flow: the clock tree step passes CTS_BUF_LIST and no root buffer",
         f"export CTS_ROOT_BUF = {clock_root[0]}",
         listing("CTS_BUF_LIST", clock_buffers),
-        listing("HOLD_CELLS", hold),
+        listing("HOLD_CELLS", hold, "not read by the flow: hold repair takes any buffer that is not barred"),
         "",
         f"export LATCH_MAP_FILE = {stock / 'cells_latch.v'}",
         f"export CLKGATE_MAP_FILE = {stock / 'cells_clkgate.v'}",
-        "export ABC_DRIVER_CELL = sg13g2_buf_4",
-        "export ABC_LOAD_IN_FF = 6.0",
+        f"export ABC_DRIVER_CELL = {abc_driver[0]}",
+        f"export ABC_LOAD_IN_FF = {abc_load[0]}",
         "export MATCH_CELL_FOOTPRINT = 1",
         "",
         "export PLACE_SITE = CoreSite",
@@ -354,7 +371,13 @@ def main():
         "export GDS_ALLOW_EMPTY = " + make_values(stock_make, "GDS_ALLOW_EMPTY")[0],
         "",
     ]
-    write(out / "config.mk", "\n".join(make))
+    text = "\n".join(make)
+    for name in ("DONT_USE_CELLS", "FILL_CELLS", "DECAP_CELLS", "CTS_BUF_LIST", "HOLD_CELLS"):
+        words = make_values(text, name)
+        if not words:
+            raise KitError(f"{name} is empty")
+        known(words, name)
+    write(out / "config.mk", text)
     return 0
 
 

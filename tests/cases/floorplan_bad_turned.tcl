@@ -1,12 +1,14 @@
-# a placed database turned against the plan: u_gg mirrored so that its pins face the
-# south edge, and pix_in_valid moved from the west edge to the east edge
+# u_gg turned so that its pins face the south edge, and pix_in_valid moved from the
+# west edge to the east edge
 read_db $::env(CCM_GOOD_ODB)
 set block [ord::get_db_block]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [regexp {(^|[./])u_gg([./]|$)} [$inst getName]]} {
+    lassign [$inst getLocation] x y
     $inst setPlacementStatus PLACED
     $inst setOrient R0
+    $inst setLocation $x $y
     $inst setPlacementStatus LOCKED
   }
 }

@@ -1,0 +1,211 @@
+Flow set-up
+===========
+
+The flow set-up is the platform that OpenROAD-flow-scripts reads for the block ``ccm``: the cell lists, the
+tracks and routing layers, the layer RC table, the metal fill rules and the library views of each corner.
+It is not committed. ``make platform`` generates it at build time into ``build/flow/platform`` with
+``flow/setup/make_platform.py``, which reads the installed kit and is given the SRAM macros that the block
+uses. The stage reruns when the generator or one of the kit files in its input list
+(``CCM_PLATFORM_INPUTS`` in ``flow/flow.mk``) changes. The Liberty files and the SRAM views are not in that
+list.
+
+The generator only removes cells from the kit's lists and only tightens its rules. Every removal or
+tightening has its reason beside it in the generator. It stops with a ``make_platform:`` message, and
+writes nothing, when a kit file is missing, when a cell that it lists is not a cell of the kit, when two of
+the kit's files disagree (tie cells, Liberty against LEF), when the kit asks for tap cells, or when a list
+that it writes comes out empty or names anything but a kit cell.
+
+Kit files
+---------
+
+``$FLOW_HOME/platforms/ihp-sg13g2`` is the flow's platform and ``$PDK_ROOT/ihp-sg13g2`` the PDK. Nothing
+of either is copied into the repository.
+
+================================================== ==========================================================
+Kit file                                           Read for
+================================================== ==========================================================
+platform ``config.mk``                             don't-use, fill and tie cells, synthesis buffers,
+                                                   ``GDS_ALLOW_EMPTY``
+PDK ``libs.tech/librelane/config.tcl`` and         tristate, decap and clock cells, tap distance, tie cells
+``sg13g2_stdcell/config.tcl``                      to compare with the platform's
+``sg13g2_stdcell/synth_exclude.cells``,            don't-use
+``pnr_exclude.cells``
+``sg13g2_stdcell/tracks.info``                     routing tracks
+platform ``lef/sg13g2_tech.lef``                   layers, Metal1 capacitance, via resistance
+platform ``lef/sg13g2_stdcell.lef``                cell names and classes
+platform ``lib/sg13g2_stdcell_*.lib``              every cell present at slow, typical and fast
+platform ``rcx_patterns.rules``                    wire resistance, and the extraction rules themselves
+platform ``setRC.tcl``                             wire capacitance of Metal2 to Metal5
+platform ``fill.json``                             metal fill rules
+PDK ``libs.ref/sg13g2_sram``                       LEF, GDS and Liberty of each SRAM macro
+================================================== ==========================================================
+
+The generator writes ``config.mk``, ``setRC.tcl``, ``make_tracks.tcl``, ``fastroute.tcl``, ``fill.json``
+and ``tapcell.tcl``.
+
+Cell lists
+----------
+
+============ ===================================================== ================================================
+List         Cells                                                 Source and reason
+============ ===================================================== ================================================
+Don't-use    ``sg13g2_antennanp``, ``sg13g2_dfrbp_2``,             the platform's list, both kit exclude lists, the
+             ``sg13g2_ebufn_{2,4,8}``, ``sg13g2_einvn_{2,4,8}``,   kit's tristate cells and the antenna diode
+             ``sg13g2_lgcp_1``, ``sg13g2_sdfbbp_1``,
+             ``sg13g2_sighold``, ``sg13g2_slgcp_1``
+Clock        root ``sg13g2_buf_16``, tree ``sg13g2_buf_8``,        the kit's tool configuration
+             ``sg13g2_buf_4``, ``sg13g2_buf_2``
+Hold fix     ``sg13g2_dlygate4sd{1,2,3}_1``, ``sg13g2_buf_1``,     the generator's own choice, checked against the
+             ``sg13g2_buf_2``                                      kit
+Tie          ``sg13g2_tiehi`` (``L_HI``), ``sg13g2_tielo``         the platform, equal to the kit's tool
+             (``L_LO``)                                            configuration
+Fill         ``sg13g2_fill_1``, ``sg13g2_fill_2``                  the platform's list without its decap cells,
+                                                                   which break rule M1.b when placed as fill
+Decap        ``sg13g2_decap_4``, ``sg13g2_decap_8``                the kit's ``sg13g2_decap_*``
+Tap          none                                                  the kit has no well taps or end caps
+                                                                   (``FP_TAPCELL_DIST`` 0)
+============ ===================================================== ================================================
+
+The tristate cells are barred because the block has no bus with several drivers, and the antenna diode
+because only antenna repair places it, by name. ``sg13g2_sdfbbp_1`` is in the kit's exclude lists but not
+in the platform's, and the generator bars it too, since no flip-flop of the block needs both set and reset.
+
+Three lists are records only, because no step of the flow reads them. The clock tree step passes
+``CTS_BUF_LIST`` and no root buffer, so ``CTS_ROOT_BUF`` has no effect. Hold repair takes any buffer that is
+not barred, not only ``HOLD_CELLS``, and the routed netlist of run 09 holds 122 ``sg13g2_dlygate4sd3_1``
+among its buffers. No step inserts decap cells. ``tapcell.tcl`` only removes the rows under the macros and
+their halos (``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y`` of ``flow/config.mk``).
+
+The clock gate ``sg13g2_slgcp_1`` is barred although the RTL uses it. The wrapper ``ccm_clock_gate``
+instantiates it by name, and the list only keeps synthesis and the repairs from choosing or resizing it.
+
+Synthesis takes ``sg13g2_buf_1`` as the smallest buffer and ``sg13g2_buf_4`` with 6 fF as ABC's driver
+and load, all from the platform.
+
+Tracks and layers
+-----------------
+
+The tracks come from the kit's ``tracks.info``, which match the cells' pin grid. The platform's own
+``make_tracks.tcl`` differs on Metal5 (3.48 um across) and on the TopMetal1 offset (1.46 um), and is not
+used.
+
+========== ========== ========== ============== ============== ===================================
+Layer      Direction  Pitch (um) Tracks in x    Tracks in y    Use in the block
+                                 (offset/pitch) (offset/pitch)
+========== ========== ========== ============== ============== ===================================
+Metal1     horizontal 0.42       0 / 0.48       0 / 0.42       cell pins and supply rails only
+Metal2     vertical   0.48       0 / 0.48       0 / 0.42       signals, north and south pins
+Metal3     horizontal 0.42       0 / 0.48       0 / 0.42       signals, west and east pins
+Metal4     vertical   0.48       0 / 0.48       0 / 0.42       signals
+Metal5     horizontal 0.42       0 / 0.48       0 / 0.42       signals, grid straps over the SRAMs
+TopMetal1  vertical   2.28       1.64 / 2.28    1.64 / 2.28    grid straps, which are the supply pins
+TopMetal2  horizontal 4.0        2.00 / 4.00    2.00 / 4.00    none, it belongs to the chip
+========== ========== ========== ============== ============== ===================================
+
+Signals are routed on Metal2 to Metal5 (``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``), below the kit tool
+configuration's TopMetal2. Global routing holds back capacity on each layer, more than the platform's 0.05:
+
+====== ==========
+Layer  Held back
+====== ==========
+Metal2 0.65
+Metal3 0.5
+Metal4 0.15
+Metal5 0.15
+====== ==========
+
+The grid itself is set by ``flow/pdn.tcl`` and is not part of the set-up.
+
+Metal fill
+----------
+
+``fill.json`` is the platform's, without TopMetal2, because TopMetal2 over the block is the chip's. Fill
+shapes are drawn on datatype 22 and may reach the outline.
+
+========= ========= ================== ============= =================
+Layer     GDS layer Shape (um)         Space to fill Space to design
+========= ========= ================== ============= =================
+Metal1    8         2.0 x 5.0          1.2           1.0
+Metal2    10        5.0 x 2.0          1.2           1.0
+Metal3    30        2.0 x 5.0          1.2           1.0
+Metal4    50        5.0 x 2.0          1.2           1.0
+Metal5    67        2.0 x 5.0          1.2           1.0
+TopMetal1 126       10.0 x 5.0         3.0           4.9
+========= ========= ================== ============= =================
+
+RC table
+--------
+
+``setRC.tcl`` gives the estimates before extraction. The wire resistance is the extraction rules' own at
+minimum width, so that estimates and extraction share it. The capacitance of Metal2 to Metal5 is the
+platform's correlation. Metal1, which the platform leaves at a placeholder of 1e-10, takes the technology
+LEF's area capacitance times the width plus both edges.
+
+========= ================== ================= ========================================
+Layer     R (kohm/um)        C (pF/um)         Source of C
+========= ================== ================= ========================================
+Metal1    6.875e-4           6.8784e-5         technology LEF
+Metal2    4.4e-4             1.69121e-4        platform ``setRC.tcl``
+Metal3    4.4e-4             1.82832e-4        platform ``setRC.tcl``
+Metal4    4.4e-4             1.66454e-4        platform ``setRC.tcl``
+Metal5    4.4e-4             8.57431e-5        platform ``setRC.tcl``
+TopMetal1 1.09756e-5         1.1085e-4         technology LEF
+TopMetal2 5.50001e-6         9.006e-5          technology LEF
+========= ================== ================= ========================================
+
+Via resistance is the technology LEF's: 20 ohm a cut on Via1 to Via4, 4 ohm on TopVia1 and 2.2 ohm on
+TopVia2. That is ten times the platform's table on Via1 to Via4. Before routing, signal wires take the
+average of Metal2 to Metal5 and clock wires that of Metal4 and Metal5.
+
+Parasitics are extracted with the platform's ``rcx_patterns.rules``, which hold a single model. Every
+corner therefore has the same resistances and capacitances, and the corners differ in their Liberty
+views only.
+
+Corners
+-------
+
+====== ======================================= =======================================
+Corner Standard cells                          SRAMs
+====== ======================================= =======================================
+slow   ``sg13g2_stdcell_slow_1p08V_125C``      ``*_slow_1p08V_125C``
+typ    ``sg13g2_stdcell_typ_1p20V_25C``        ``*_typ_1p20V_25C``
+fast   ``sg13g2_stdcell_fast_1p32V_m40C``      ``*_fast_1p32V_m55C``
+====== ======================================= =======================================
+
+The kit has no fast SRAM library at -40 C, so the SRAMs take -55 C. The generator takes each SRAM's views
+from the PDK and refuses a Liberty view whose output load limit is under 1 fF, because the platform's
+copies limit it to 6.4e-14 pF and stop the resizer (RSZ-0169). The flow closes timing at slow and fast
+(``CORNERS`` in ``flow/config.mk``). Typical is used by the hand-off.
+
+Use for a new block
+-------------------
+
+A new block on this kit reuses the generator as it is and gives it its own macros with ``--macro``.
+
+A new block must:
+
+- keep every list a subset of the kit's and write the reason for each further removal or tightening in
+  the generator, next to it,
+- put its own settings, such as halos, density, utilization and the stage margins, in its own
+  ``flow/config.mk`` and not in the set-up,
+- regenerate the set-up when the kit changes, also after a change of a Liberty file or an SRAM view, which
+  ``make platform`` does not notice,
+- set the RC table from its own correlation once it has a routed database.
+
+A new block must not:
+
+- add a cell that the kit bars, or use a cell that is not in the kit,
+- lower a layer adjustment below the platform's, route signals above Metal5, or fill TopMetal2 when the
+  chip owns it,
+- edit the generated files or copy kit files into its repository.
+
+Correlation
+-----------
+
+To be filled from ``make rc-correlation`` on the routed database of the current floorplan: unit R and C of
+each layer before routing against extraction, and the 100 worst setup paths.
+
+Stage margins
+-------------
+
+To be filled from ``make stage-margins`` with the margins of ``flow/stage_margins.toml``.
