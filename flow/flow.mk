@@ -29,7 +29,7 @@ CCM_FLOORPLAN_INPUTS = $(CCM_STAMPS)/synth $(CCM_ROOT)/flow/config.mk \
   $(addprefix $(CCM_ROOT)/flow/,plan.tcl outline.tcl floorplan.tcl pins.tcl scan_replace.tcl pdn.tcl)
 CCM_PLACE_INPUTS = $(CCM_STAMPS)/floorplan $(CCM_ROOT)/flow/config.mk $(CCM_ROOT)/flow/plan.tcl \
   $(CCM_ROOT)/flow/post_global_place.tcl $(CCM_ROOT)/flow/scan_stitch.tcl \
-  $(CCM_ROOT)/flow/place_checks.tcl
+  $(CCM_ROOT)/flow/sram_branches.tcl $(CCM_ROOT)/flow/bist_buses.tcl $(CCM_ROOT)/flow/place_checks.tcl
 CCM_GRT_INPUTS = $(CCM_STAMPS)/place $(CCM_ROOT)/flow/plan.tcl $(CCM_ROOT)/flow/grt.tcl
 CCM_CTS_INPUTS = $(CCM_STAMPS)/place \
   $(addprefix $(CCM_ROOT)/flow/,plan.tcl cts.tcl post_cts.tcl clock_queries.tcl cts_report.tcl stage_margins.toml)
@@ -107,10 +107,11 @@ CCM_GROUTE_INPUTS = $(CCM_STAMPS)/cts $(CCM_ROOT)/flow/config.mk $(CCM_ROOT)/flo
 CCM_ROUTE_INPUTS = $(CCM_STAMPS)/groute $(CCM_ROOT)/flow/config.mk
 CCM_FINISH_INPUTS = $(CCM_STAMPS)/route $(CCM_ROOT)/flow/config.mk $(CCM_ROOT)/flow/final_names.tcl
 
-# The detailed router leaves about 570 violations after eight rounds, all in the congested
-# region over u_sb, and removes a few a round after that, at up to ten minutes a round. Eight
-# rounds and one round of antenna repair make a first full pass; the rest is for an ECO.
-CCM_ROUTE_SETTINGS = DETAILED_ROUTE_END_ITERATION=8 MAX_REPAIR_ANTENNAS_ITER_DRT=1
+# The detailed router is stopped after sixteen rounds and two rounds of antenna repair, so
+# that a route that does not converge ends in the time of a full pass and leaves what is
+# left to the ECO on the routed database (on the first floorplan eight rounds left about
+# 570 violations, and later rounds removed only a few each, at up to ten minutes a round).
+CCM_ROUTE_SETTINGS = DETAILED_ROUTE_END_ITERATION=16 MAX_REPAIR_ANTENNAS_ITER_DRT=2
 
 $(CCM_STAMPS)/groute $(CCM_STAMPS)/route $(CCM_STAMPS)/finish: SHELL := /bin/bash
 $(CCM_STAMPS)/groute $(CCM_STAMPS)/route $(CCM_STAMPS)/finish: .SHELLFLAGS := -eo pipefail -c

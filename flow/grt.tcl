@@ -91,23 +91,41 @@ proc ccm_net_kind {net} {
     }
     set net [[lindex $inputs 0] getNet]
   }
+  set names [list $name]
+  set driver [ccm_driver $net]
+  if {$driver ne "NULL"} {
+    lappend names [[$driver getInst] getName]
+  }
+  set loads 0
+  set scan_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {[[$iterm getMTerm] getName] in {SCD SCE}} {
+        incr scan_loads
+      }
+    }
+  }
+  if {$loads && $scan_loads == $loads} {
+    return scan
+  }
   foreach {kind pattern} {
-    scan {*scan_*}
+    scan {scan_* *.scan_*}
     bist {*bist*}
     grid_writes {*gw_*}
     block_sums {*bsr*}
     zone_reads {*zt_* *zone*}
-    settings {*shadow_* *u_ctrl.*}
+    settings {*shadow_* u_ctrl.*}
+    statistics {u_stats.*}
+    luma {u_luma.*}
+    apply {u_apply.*}
   } {
-    foreach glob $pattern {
-      if {[string match $glob $name]} {
-        return $kind
+    foreach candidate $names {
+      foreach glob $pattern {
+        if {[string match $glob $candidate]} {
+          return $kind
+        }
       }
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] in {SCD SCE}} {
-      return scan
     }
   }
   return other

@@ -1,0 +1,80 @@
+# The BIST data, mask and control nets reach every SRAM, and no wire crosses a strip, so a
+# net's tree must not join the pins inside a channel with pins outside it over a tower.
+# Each such net is split: a buffer at each channel's mouth drives the pins in that channel,
+# another at the west tower's north-east corner drives u_bsr's pins, which face north, and
+# the net's own driver the rest. This runs after global placement,
+# where the flow's buffer removal is past, and the repairs that follow buffer long branches.
+
+source $::env(CCM_FLOW_DIR)/plan.tcl
+
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+lassign [ccm_macro_box u_gg] gg_x0 gg_y0 gg_x1 gg_y1
+lassign [ccm_macro_box u_wc] wc_x0 wc_y0 wc_x1 wc_y1
+lassign [ccm_macro_box u_bsr] bsr_x0 bsr_y0 bsr_x1 bsr_y1
+lassign [ccm_macro_box u_sa] sa_x0 sa_y0 sa_x1 sa_y1
+lassign [ccm_macro_box u_sb] sb_x0 sb_y0 sb_x1 sb_y1
+set pockets [dict create \
+  channel_w [list [ccm_macro u_gg] [ccm_macro u_wc]] \
+  tower_top [list [ccm_macro u_bsr]] \
+  channel_e [list [ccm_macro u_sa] [ccm_macro u_sb]]]
+set places [dict create \
+  channel_w [list [expr {$gg_x1 + 45.0}] [expr {($gg_y1 + $wc_y0) / 2.0}]] \
+  tower_top [list [expr {$gg_x1 + 15.0}] [expr {$bsr_y1 + 15.0}]] \
+  channel_e [list [expr {$sa_x0 - 45.0}] [expr {($sa_y1 + $sb_y0) / 2.0}]]]
+
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driven_by_macro 0
+  set others 0
+  dict for {pocket macros} $pockets {
+    dict set found $pocket {}
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isBlock]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set driven_by_macro 1
+    }
+    set home ""
+    dict for {pocket macros} $pockets {
+      if {$inst in $macros} {
+        set home $pocket
+      }
+    }
+    if {$home eq ""} {
+      incr others
+    } else {
+      dict lappend found $home $iterm
+    }
+  }
+  set used [llength [lsearch -all -not [dict values $found] {}]]
+  if {$driven_by_macro || $used + ($others > 0) < 2} {
+    continue
+  }
+  dict for {pocket iterms} $found {
+    if {![llength $iterms]} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "sram_branch_$split"]
+    set branch [odb::dbNet_create $block "sram_branch_net_$split"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    lassign [dict get $places $pocket] x y
+    $buffer setLocation [ccm_dbu $x] [ccm_dbu $y]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr split
+  }
+}
+global_connect
+puts "place: $split SRAM net branches at the towers"
