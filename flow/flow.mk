@@ -18,7 +18,9 @@ CCM_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) CCM_ROOT=$(CCM_ROOT) CCM_PLATFORM_DIR=$(CCM_PLATFORM_DIR) \
   CCM_RTL_FILES="$(CCM_RTL_FILES)"
 
-CCM_PLATFORM_INPUTS = $(CCM_ROOT)/flow/setup/make_platform.py $(CCM_KIT)/config.mk $(CCM_KIT)/setRC.tcl $(CCM_KIT)/fill.json \
+# unit R and C fitted to the extraction of the routed block, once make rc-table has written them
+CCM_RC_TABLE = $(wildcard $(CCM_ROOT)/flow/setup/layer_rc.txt)
+CCM_PLATFORM_INPUTS = $(CCM_RC_TABLE) $(CCM_ROOT)/flow/setup/make_platform.py $(CCM_KIT)/config.mk $(CCM_KIT)/setRC.tcl $(CCM_KIT)/fill.json \
   $(CCM_KIT)/rcx_patterns.rules $(CCM_KIT)/lef/sg13g2_tech.lef $(CCM_KIT)/lef/sg13g2_stdcell.lef \
   $(CCM_TOOL_CONFIG)/config.tcl $(CCM_TOOL_CONFIG)/sg13g2_stdcell/config.tcl \
   $(CCM_TOOL_CONFIG)/sg13g2_stdcell/tracks.info $(CCM_TOOL_CONFIG)/sg13g2_stdcell/synth_exclude.cells \
@@ -70,7 +72,8 @@ grt: $(CCM_STAMPS)/grt
 
 $(CCM_STAMPS)/platform: ccm-flow-force
 	$(call ccm_stage,platform,$(CCM_PLATFORM_INPUTS),$(CCM_PLATFORM_DIR)/config.mk,\
-	  python3 $(CCM_ROOT)/flow/setup/make_platform.py --out $(CCM_PLATFORM_DIR) $(addprefix --macro ,$(CCM_SRAM_MASTERS)))
+	  python3 $(CCM_ROOT)/flow/setup/make_platform.py --out $(CCM_PLATFORM_DIR) $(addprefix --macro ,$(CCM_SRAM_MASTERS)) \
+	    $(addprefix --rc-table ,$(CCM_RC_TABLE)))
 
 $(CCM_STAMPS)/synth: $(CCM_STAMPS)/platform ccm-flow-force
 	@test -n "$(CCM_RTL_FILES)" || { echo "synth: no RTL files"; exit 1; }

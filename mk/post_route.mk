@@ -25,6 +25,18 @@ rc-correlation: $(CCM_ROUTED_STAGE)
 	  $(CCM_CHECK_RUN) RUN_SCRIPT=$(CCM_ROOT)/scripts/rc_correlation.tcl RUN_LOG_NAME_STEM=rc_correlation
 	@grep -qx 'rc_correlation: PASS' $(CCM_CHECK_OUT)/logs/rc_correlation.log
 
+# the RC table of the flow set-up, fitted to the extraction of the routed block; the flow reads
+# it from the next platform stage on, so every stage after it runs again
+.PHONY: rc-table
+rc-table: $(CCM_ROUTED_STAGE)
+	@mkdir -p $(CCM_CHECK_OUT)/rc-table
+	$(CCM_CHECK_FILES) CCM_CHECK_DIR=$(CCM_CHECK_OUT)/rc-table CCM_RC_STEP=estimate \
+	  $(CCM_CHECK_RUN) RUN_SCRIPT=$(CCM_ROOT)/scripts/rc_correlation.tcl RUN_LOG_NAME_STEM=rc_table_estimate
+	-$(CCM_CHECK_FILES) CCM_CHECK_DIR=$(CCM_CHECK_OUT)/rc-table CCM_RC_TABLE_OUT=$(CCM_ROOT)/flow/setup/layer_rc.txt \
+	  $(CCM_CHECK_RUN) RUN_SCRIPT=$(CCM_ROOT)/scripts/rc_correlation.tcl RUN_LOG_NAME_STEM=rc_table
+	@grep -q 'RC table written' $(CCM_CHECK_OUT)/logs/rc_table.log
+	@cat $(CCM_ROOT)/flow/setup/layer_rc.txt
+
 # the check must fail the Metal3 capacitance when the layer RC holds it 30% high
 rc-correlation-bad: $(CCM_ROUTED_STAGE)
 	@mkdir -p $(CCM_CHECK_OUT)/rc-bad

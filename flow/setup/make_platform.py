@@ -123,6 +123,19 @@ def stock_layer_rc(path):
     return found
 
 
+# unit R (ohm/um) and C (fF/um) by layer, fitted to extraction of a routed block
+def extracted_layer_rc(path):
+    found = {}
+    for line in need(path).read_text().splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 4:
+            raise KitError(f"{path}: cannot read '{line}'")
+        found[words[0]] = (float(words[1]) / 1000.0, float(words[2]) / 1000.0)
+    return found
+
+
 def tracks(path):
     found = {}
     for line in need(path).read_text().splitlines():
@@ -164,6 +177,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--macro", action="append", default=[])
+    parser.add_argument("--rc-table", type=Path, help="unit R and C fitted to extraction (make rc-table)")
     args = parser.parse_args()
 
     flow_home = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
@@ -246,6 +260,7 @@ def main():
 
     resistance = rcx_resistance(rules)
     correlated = stock_layer_rc(stock / "setRC.tcl")
+    extracted = extracted_layer_rc(args.rc_table) if args.rc_table else {}
     order = SIGNAL_LAYERS + SUPPLY_LAYERS
     if sorted(resistance) != list(range(1, len(order) + 1)):
         raise KitError("extraction rules do not list one resistance for each metal")
@@ -261,7 +276,14 @@ def main():
           "# and Metal1, which that table leaves at a placeholder, takes the technology LEF's",
           "# CPERSQDIST times width plus both edges. Via resistance (kohm a cut) is the technology LEF's,",
           "# ten times the platform's table on Via1 to Via4 (20 ohm against 2 ohm a cut)."]
+    if extracted:
+        rc += [f"# Layers {', '.join(extracted)} take unit R and C from {args.rc_table.name}, fitted to the",
+               "# extraction of this block's routed layout (make rc-table), in place of the above."]
     for index, layer in enumerate(order, start=1):
+        if layer in extracted:
+            rc.append(f"set_layer_rc -layer {layer} -resistance {extracted[layer][0]:.6g} "
+                      f"-capacitance {extracted[layer][1]:.6g}")
+            continue
         if layer in correlated and layer != "Metal1":
             capacitance = correlated[layer][1]
         else:
