@@ -17,6 +17,7 @@
     "rtl/ccm_ctrl.sv",
     "rtl/ccm_ahb.sv",
     "rtl/ccm_bist.sv",
+    "rtl/ccm_bist_bus.sv",
     "rtl/ccm.sv"
   ],
   "inc": [],

@@ -374,34 +374,62 @@ five 784.48 x 64.36 um and one 236.8 x 191.34 um). The final outline is set from
 and recorded in ``runs/``.
 
 The SRAMs block Metal1 to Metal4 and have all their pins on one long edge, and Metal5 runs west to east, so
-no signal can cross a strip from north to south. The strips therefore lie in rows along the north and south
-edges, aligned to the east so that the west ends of both edges stay free for pins, and each row's pins face
-the logic that uses it.
+no signal can cross a strip from north to south. The strips stand in two towers on the south edge with a
+courtyard between them, and the north row lies on the north edge, so that no strip runs past more than one
+macro width and nothing has to cross the north row. The core is the one frozen with the RTL, 2105.76 x
+1054.62 um (``CCM_CORE_SIZE_UM``).
 
-============================== ======================== =========== ==============================
-Row                            Macros, west to east     Orientation Pins face
-============================== ======================== =========== ==============================
-North, on the north edge       ``u_cg0``, ``u_cg1``     R0          south, to the coefficient fetch
-South 1, on the south edge     ``u_gg``, ``u_wc``       MX          north, into the channel
-South 2, across a 240 um       ``u_sa``, ``u_sb``       R0          south, into the channel
-channel
-South 3, back to back with     ``u_bsr`` (west)         MX          north, to the luma unit
-South 2
-South-west corner              ``u_zt``                 MX          north
-============================== ======================== =========== ==============================
+=========================== ================================ =========== ===================================
+Place                       Macros                           Orientation Pins face
+=========================== ================================ =========== ===================================
+North row, on the north     ``u_zt``, ``u_cg0``, ``u_cg1``,  R0          south, to control and the zone
+edge, east-aligned          west to east                                 reads, and to the coefficient fetch
+West tower, on the south    ``u_gg``, channel W, ``u_wc``,   MX, R0, MX  ``u_gg`` and ``u_wc`` into channel
+edge, west-aligned          gap, ``u_bsr``, bottom to top                W, ``u_bsr`` north to the luma unit
+East tower, on the south    ``u_sa``, channel E, ``u_sb``,   MX, R0      into channel E
+edge, east-aligned          bottom to top
+=========================== ================================ =========== ===================================
 
-The strips of South 1 stand 40 um apart, and those of South 2 80 um apart, so that South 2 reaches 40 um
-further west. The statistics unit sits in the channel between its four SRAMs. The channel opens to the west
-and, through the 80 um street between the strips of South 2, to the middle band, which is about 430 um tall
-above ``u_bsr`` and 490 um above ``u_sb``. The channel's height and the street's width come from global
-routing (``runs/08``): the channel's SRAM buses need the height, and the street carries the grid writes,
-block sums and settings. The BIST nets that reach both the channel's SRAMs and those north of South 2 are
-split after global placement, and a buffer in the west column drives their northern branch, so that no net has
-to cross a strip. The pixel path runs through the middle band from the west edge to the east
-edge, luma first, then the apply pipeline, with the matrix tables at the table-read stage and the
-coefficient fetch under the north row. Control and the AHB slave sit in the north-west corner under the AHB
-pins, and BIST access in the south-west corner above its pins. Macro halos and soft blockages keep logic out
-of the mouths of the channels.
+The towers are 784.48 um wide, so the courtyard between them is 536.5 um wide. Each channel holds the pass
+whose two memories face it: the window sums of the guide and the zone positions (``u_gg``, ``u_wc``) in
+channel W, and the box pass over slope and offset (``u_sa``, ``u_sb``) in channel E. Both channels are
+120.86 um tall (120 um rounded up to a row) and open at their inner ends into the courtyard, where the
+divider, the zone interpolation, the block-sum reader, the grid-write path and the BIST access sit. Soft
+blockages 40 um deep keep logic out of both mouths. The middle band is about 546 um tall above the west
+tower and 614 um above the east tower, and carries the pixel path from the west edge to the east edge, luma
+first, then the apply pipeline with the matrix tables at the table-read stage and the coefficient fetch
+under the north row. Control and the AHB slave sit in the north-west corner under the AHB pins, beside
+``u_zt``.
+
+No two macros abut. Every pair of neighbouring macros keeps at least 2 um (``CCM_MACRO_GAP_UM``), which is
+twice the smallest gap that the kit's deck passes. ``scripts/macro_gap_drc.py`` builds each pair as the
+floorplan meets it and runs the kit's deck on it, counting the markers in the band between the two macros:
+
+=============================== ============== ==================================
+Pair                            Gap (um)       Markers between the macros
+=============================== ============== ==================================
+64x64 back to back (``u_wc``,   0              1,288 (M2.b)
+``u_bsr``)                      0.5            260 (NW.b)
+\                               1, 2, 10       none
+512x64 end to end (``u_cg0``,   0              209 (M1.b 201, Metal1 pin off grid 8)
+``u_cg1``)                      1, 2           8 (Metal1 pin off grid)
+512x16 and 512x64 end to end    0              209 (M1.b 201, Metal1 pin off grid 8)
+(``u_zt``, ``u_cg0``)           1              8 (Metal1 pin off grid)
+=============================== ============== ==================================
+
+The eight off-grid markers are the macros' own Metal1 pins at their ends and stand at every gap. The deck
+ran without its extra rules and density (``--disable_extra_rules --no_density``), flat.
+
+The west tower's gap comes out at 3.68 um, because ``u_bsr`` starts on the next row boundary, and the
+north row's at 2.24 um, since each macro there is rounded west to the site grid.
+
+The BIST read data is selected next to each group: channel W's two SRAMs on one register, ``u_bsr`` on a
+register of its own at the tower's top, channel E's two on another, and the north row's three on a fourth,
+and the two west registers join on the way to the BIST port. After global placement, these registers and
+their select logic are moved next to their groups, and every BIST net with pins inside a channel and
+elsewhere is split, so that a buffer at the channel's mouth (or at the west tower's north-east corner for
+``u_bsr``) drives that branch. The placer sees only wire length and the global router would otherwise take
+such nets straight over a strip, where no vertical track exists.
 
 ============ ====== =====================================================
 Interface    Edge   Ports
