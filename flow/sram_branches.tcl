@@ -24,6 +24,7 @@ set places [dict create \
   channel_e [list [expr {$sa_x0 - 45.0}] [expr {($sa_y1 + $sb_y0) / 2.0}]]]
 
 set split 0
+set branch_buffers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
     continue
@@ -72,9 +73,13 @@ foreach net [$block getNets] {
     lassign [dict get $places $pocket] x y
     $buffer setLocation [ccm_dbu $x] [ccm_dbu $y]
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
+    lappend branch_buffers $buffer
     incr split
   }
 }
+# global_connect skips dont-touch cells, so the buffers are marked once connected
 global_connect
+foreach buffer $branch_buffers {
+  $buffer setDoNotTouch 1
+}
 puts "place: $split SRAM net branches at the towers"
