@@ -29,8 +29,10 @@ export CCM_ASPECT_RATIO = 2
 
 # the core frozen with the RTL, sized by the two settings above from the scan-inserted netlist
 export CCM_CORE_SIZE_UM = 2105.76 1054.62
-export CCM_CHANNEL_W_UM ?= 120
-export CCM_CHANNEL_E_UM ?= 120
+# Each channel's mouth is crossed by about 700 nets (SRAM data, address and BIST buses, the
+# statistics pass), against 761 tracks that the global router may use at 200 um (runs/10).
+export CCM_CHANNEL_W_UM ?= 200
+export CCM_CHANNEL_E_UM ?= 200
 export CCM_MACRO_GAP_UM ?= 2.0
 export PRE_FLOORPLAN_TCL = $(CCM_FLOW_DIR)/outline.tcl
 

@@ -193,6 +193,19 @@ dict for {label cut} $cuts {
     set free [expr {$free + int(($high - $low - $covered) / $pitch)}]
   }
   dict set tracks $label $free
+
+  # what the global router may use of them, after the layer adjustments of the flow set-up
+  set usable 0.0
+  foreach layer_name $layers {
+    set adjustment 0.0
+    set input [open $::env(FASTROUTE_TCL)]
+    while {[gets $input line] >= 0} {
+      regexp "^set_global_routing_layer_adjustment $layer_name (\\S+)" $line -> adjustment
+    }
+    close $input
+    set usable [expr {$usable + int(($high - $low) / $pitch) * (1.0 - $adjustment)}]
+  }
+  dict set usable_tracks $label [expr {int($usable)}]
 }
 
 # matrix tables: both copies sit at the table-read stage, so the copy from each shadow
@@ -241,6 +254,7 @@ foreach channel [list stdout $summary] {
     puts $channel "opening_${label}_overflow_markers $count"
     puts $channel "opening_${label}_nets [dict get $crossing $label]"
     puts $channel "opening_${label}_tracks [dict get $tracks $label]"
+    puts $channel "opening_${label}_usable_tracks [dict get $usable_tracks $label]"
     dict for {kind nets} [dict get $kinds $label] {
       puts $channel "opening_${label}_nets_$kind $nets"
     }

@@ -27,9 +27,11 @@ EXTRA_DONT_USE = ["sg13g2_sdfbbp_1", "sg13g2_antennanp"]
 HOLD_CELLS = ["sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd3_1", "sg13g2_buf_1", "sg13g2_buf_2"]
 
 # Global routing capacity kept back on each layer, more than the platform's 0.05 on every layer,
-# so that congestion shows at global routing and not first in the detailed router. Metal2 and
-# Metal3 lose most, to the cells' pin access and the vias down to Metal1.
-LAYER_ADJUSTMENT = {"Metal2": 0.65, "Metal3": 0.5, "Metal4": 0.15, "Metal5": 0.15}
+# so that congestion shows at global routing and not first in the detailed router. Metal2 loses
+# most, to the cells' pin access and the vias down to Metal1. Metal3 keeps 0.3: at 0.5 the channel
+# mouths between SRAM strips, which only Metal3 and Metal5 cross, offered fewer tracks than the
+# nets that must pass them, and the global router sent the rest over the strips.
+LAYER_ADJUSTMENT = {"Metal2": 0.65, "Metal3": 0.3, "Metal4": 0.15, "Metal5": 0.15}
 
 
 class KitError(Exception):
