@@ -16,6 +16,9 @@ NORTH_GAP_MAX_UM = 25.0
 COURTYARD_MIN_UM = 500.0
 MOUTH_DEPTH_UM = 20.0
 ALIGN_UM = 1.0
+# a strip on the south edge may stand up to one global-route tile above it, so that its pin
+# edge clears a tile edge
+TILE_UM = 7.2
 HALO_MIN_UM = 5.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHAINS = 9
@@ -350,7 +353,7 @@ def check_placed(report, facts, settings):
     channel_west = wc[1] - gg[3]
     problems = [f"{name} west edge at {boxes[name][0]:.2f}, core west edge {x0:.2f}"
                 for name in WEST_TOWER if not near(boxes[name][0], x0)]
-    if not near(gg[1], y0):
+    if not 0.0 <= gg[1] - y0 <= TILE_UM:
         problems.append(f"u_gg bottom at {gg[1]:.2f}, core bottom {y0:.2f}")
     if not near(channel_west, settings["channel_west"], CHANNEL_TOLERANCE_UM):
         problems.append(f"channel W {channel_west:.2f} um, plan {settings['channel_west']:g}")
@@ -365,7 +368,7 @@ def check_placed(report, facts, settings):
     channel_east = sb[1] - sa[3]
     problems = [f"{name} east edge at {boxes[name][2]:.2f}, core east edge {x1:.2f}"
                 for name in EAST_TOWER if not near(boxes[name][2], x1)]
-    if not near(sa[1], y0):
+    if not 0.0 <= sa[1] - y0 <= TILE_UM:
         problems.append(f"u_sa bottom at {sa[1]:.2f}, core bottom {y0:.2f}")
     if not near(channel_east, settings["channel_east"], CHANNEL_TOLERANCE_UM):
         problems.append(f"channel E {channel_east:.2f} um, plan {settings['channel_east']:g}")
