@@ -1,0 +1,94 @@
+Towers and courtyard
+====================
+
+Run 09 failed every layout check against one row, ``u_sa`` and ``u_sb`` with ``u_bsr`` on top. This run
+takes the floorplan of two towers with a courtyard between them (``doc/spec.rst``, Floorplan) from the
+first placement to a judgement at global route, and then through the whole flow and sign-off. The RTL
+changed once for it: the BIST read data is registered next to each macro group (``ccm_bist_bus``).
+
+Each trial below was judged on the placed database by ``make grt``, ten rounds of rip-up of the global
+router, which also counts the nets that cross each opening by kind and the tracks that the opening
+offers. All were on 8 to 12 threads.
+
+Trials at placement
+-------------------
+
+=== ================================================ ========== ======= ======= ===========
+No  Change                                           Overflow   Setup   Hold    Mouth W
+                                                                (ns)    (ns)    nets/usable
+=== ================================================ ========== ======= ======= ===========
+10a towers, channels 120 um, one west bus register   4,711      -1.51   -0.47   410/387
+10b ``u_bsr`` on its own register, BIST nets split   5,116      -0.96   -0.48   412/387
+    at channel W's mouth and the tower's top
+10c statistics registers fenced into the channels    stopped    \-      \-      \-
+    and the courtyard                                (DPL-0033)
+10d read-back registers moved next to their groups,  9,236      -4.74   -0.48   413/387
+    BIST nets also split at channel E's mouth
+10f channels 160 um, each pin edge 1.2 um into a     5,967      -2.09   -0.40   533/523
+    free global-route tile
+10g channels 200 um                                  3,953      -4.56   -0.63   648/662
+10h channels 240 um                                  3,164      -2.07   -0.42   743/778
+10i channels 200 um, Metal3 adjustment 0.3           1,930      -2.62   -0.62   700/761
+10k as 10i, every net split at the mouths            2,397      -3.99   -0.55   728/761
+=== ================================================ ========== ======= ======= ===========
+
+Setup and hold are the global-route estimate of the placed database with ideal clocks. Usable tracks are
+those of Metal3 and Metal5 across the mouth after the global router's layer adjustments.
+
+10a. Global routing overflowed over the west tower, where the router has no vertical track. About 200
+of the markers were ``u_bsr``'s read data, which faces north, running straight down over ``u_wc`` to the
+single west read-back register, which the placer had put in channel W. The BIST write nets did the same
+between ``u_bsr``'s pins and channel W's.
+
+10b. ``u_bsr`` got a register of its own, and the BIST nets were split after global placement. The
+markers stayed, now on ``port_din`` and ``port_bm``: the timing-driven global placement had already
+buffered those nets, so the split saw them only in pieces, and the router ran them from the BIST port
+registers in the courtyard east through ``u_sa`` to its pins.
+
+10c. A region that held the statistics unit's 754 named registers in the channels and the courtyard
+stopped detailed placement (``DPL-0033``), and was dropped.
+
+10d. The read-back registers and their select logic were moved next to their groups, and the BIST nets
+were split at channel E's mouth too. Overflow rose to 9,236 and the worst setup path became the
+asynchronous reset of the north register, which the reset tree reached through a chain of single-drive
+buffers.
+
+10e. The branch buffers were marked dont-touch, so that the placement repair would keep them, and
+``global_connect`` then left 906 supply pins of those buffers on no net (``FLW-0073``). They are marked
+once connected.
+
+10f to 10h. The channel mouths were the cause that remained. The nets that must leave each channel
+(SRAM data, address and mask buses of two macros, the BIST buses and the statistics pass) are about 700,
+against 387 usable tracks at 120 um, since the global router keeps back half of Metal3 and 15% of
+Metal5. With the mouths full, overflow over a strip costs the router no more than overflow at the mouth.
+Taller channels also draw more logic in, so the count grew with the height (533 at 160 um, 648 at 200,
+743 at 240). Each strip was also raised until its pin edge stands 1.2 um into a global-route tile that is
+free of the macro, since a pin edge just inside a tile left that tile with no track (``u_gg`` and
+``u_sa`` had their top edges 0.26 um under a tile edge).
+
+10i. With Metal3 kept back by 0.3 instead of 0.5, 200 um channels offer 761 usable tracks to 700 nets,
+and overflow fell to 1,930. The markers left over the west tower are mostly three settings buses of the
+statistics unit (``frame_eps``, ``frame_step_x``, ``frame_step_y``) whose registers sit above the tower
+and whose loads are in channel W.
+
+10k. Splitting every net with pins on both sides of a mouth, with a buffer at the mouth, cleared the
+markers over the towers but put about 1,100 buffers at two points, crowded the mouths and cost 1.4 ns of
+setup. It was dropped, and the full run uses 10i.
+
+The crossing counts of 10i by kind, on the placed database:
+
+========= ===== ===== ========== ====== ====== ============= =====
+Opening   BIST  scan  statistics block  other  nets (usable  over-
+                                 sums                tracks)        flow
+========= ===== ===== ========== ====== ====== ============= =====
+mouth W   255   24    131        \-     290    700 (761)     14
+mouth E   295   15    109        \-     210    629 (761)     0
+courtyard 470   37    51         27     287    872 (1,340)   0
+========= ===== ===== ========== ====== ====== ============= =====
+
+"Other" nets are those whose name and driver carry no unit, mostly the statistics unit's combinational
+logic. The review of the plan expected about 390 nets through channel W's mouth and 580 across the
+courtyard; the placed design has 700 and 872.
+
+The matrix tables stay together at the table-read stage: the shadow copies within (52, 514)-(538, 816) um,
+the active ones within (64, 510)-(604, 813) um, and the 432 copy nets 58 um long on average (222 um at most).
