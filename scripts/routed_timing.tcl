@@ -13,6 +13,12 @@ foreach corner {slow fast} {
   read_spef -corner $corner [lindex $spef 0]
 }
 
+# The flow's set-up leaves scan_en and test_mode free (CCM_SCAN_FREE), so that its repairs see
+# the shift paths. In this session that would time shift paths at the functional clock, which
+# sign-off never does, and it is the one difference found behind run 09's hold of -2.54 ns here
+# against sign-off's -0.40 ns. Both ports are held at 0, as in sign-off's functional mode.
+unset -nocomplain ::env(CCM_SCAN_FREE)
+
 # the port budgets count from the mean clock arrival, so the SDC is read once the wires are
 read_sdc $::env(CCM_ROOT)/constraints/ccm_func.sdc
 set_propagated_clock [all_clocks]
