@@ -92,3 +92,57 @@ courtyard; the placed design has 700 and 872.
 
 The matrix tables stay together at the table-read stage: the shadow copies within (52, 514)-(538, 816) um,
 the active ones within (64, 510)-(604, 813) um, and the 432 copy nets 58 um long on average (222 um at most).
+
+Clock tree
+----------
+
+On the placed database of 10i the clock tree stage, with the SRAM clock offset and the repair after the
+tree, ends at::
+
+    corner    setup_wns  setup_tns   hold_wns   hold_tns
+    slow         -0.042     -0.042      0.122      0.000
+    fast          2.714      0.000      0.050      0.000
+
+The placed design itself misses setup by 1.18 ns with ideal clocks, on a luma adder path (28 levels from
+``u_luma.s1_luma[2]``, whose output drives 0.16 pF through a single-drive buffer). Placement only
+repairs slew and capacitance, and the timing repair after the tree closes the path. The aim of placed
+setup within 5% of the period (0.43 ns) is not met.
+
+Global route of the clock-tree database
+---------------------------------------
+
+``make signoff`` was started from a clean checkout of commit f39a1c9 on 8 threads. It stopped at the
+floorplan check, which wanted the strips on the south edge within 1 um where the pin-edge alignment
+puts them 5.06 um above it; the check was corrected (commit 9aa722c) and the same command was started
+again in the same checkout, which took synthesis, floorplan, placement and clock tree as they stood.
+Global routing of the clock-tree database then ran thirty rounds of rip-up, and at their end, with
+overflow left, took the non-default rule off one clock net and began thirty rounds again::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_0_3_clk_regs
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_1_0_u_stats.u_wc.capture_clk
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_stats.temp_clk
+
+After 45 minutes it had done so for 15 nets, all but the first in the statistics unit, of the 226 nets
+that the tree gives a non-default rule, and it was stopped. Run 09 lost its rule on six nets the same way.
+
+A trial on the same database with every non-default rule taken off, and ten rounds of rip-up, ends with
+2,811 overflow (Metal4 1,635, Metal5 624, Metal3 391, Metal2 161), a setup estimate of -2.25 ns (TNS
+-196.3 ns) and hold of -0.15 ns. Its markers lie where those of the placed database do: over the west
+tower between x 0 and 800 um and y 200 and 400 um, and at channel W's mouth. The nets there are mostly
+three settings buses of the statistics unit, ``frame_eps``, ``frame_step_x`` and ``frame_step_y``. Their
+registers sit above the west tower at about y 440 um, and each drives one gate in channel W, so the
+straight route runs down over ``u_bsr`` and ``u_wc``. A trial on the placed database that moved every
+register with at least two loads, three quarters of them in a channel, into that channel moved only
+four registers, since each of these drives a single gate besides the next scan input, and overflow
+stayed at 2,033. Moving them would in any case only move the crossing to their data inputs, which come
+from the committed settings beyond the tower.
+
+Not run
+-------
+
+Detailed routing, fill, the GDS, sign-off, the project's post-route scripts (RC correlation and the RC
+table, clock report, stage margins, routed SRAM timing) and the hand-off were not reached on this
+floorplan. The next pass has to end the overflow over the west tower before detailed routing: the
+settings buses of the statistics unit can be registered again inside channel W, or their registers kept
+on the channel's side of the tower, and the router's rip-up judged with the tree's non-default rules in
+place.

@@ -32,6 +32,14 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
 09  first full pass            c2e6136  global route   -5.61    -395.3    -0.40    1,194    \-    \-
 09  first full pass            c2e6136  detailed route -6.74    -505.7    \-       \-       1,175 634,681
 09  first full pass            c2e6136  sign-off       -8.11    -695.9    -0.40    \-       59    634,681
+10a towers, channels 120 um    da8fc98  place, grt     -1.51    \-        -0.47    4,711    \-    \-
+10i towers, channels 200 um,   f39a1c9  place, grt     -2.62    \-        -0.62    1,930    \-    561,775
+    Metal3 adjustment 0.3
+10  towers                     f39a1c9  clock tree     -0.042   -0.042    0.050    \-       \-    \-
+10  towers, trial without      f39a1c9  global route   -2.25    -196.3    -0.15    2,811    \-    \-
+    non-default rules
+11  bench, two 1920 x 1080     2f2fa6e  RTL bench      \-       \-        \-       \-       \-    \-
+    frames
 === ========================== ======== ============== ======== ========= ======== ======== ===== ===========
 
 Records:
@@ -45,3 +53,5 @@ Records:
 - :doc:`07-designed-clock-tree`
 - :doc:`08-scan-order-and-channel`
 - :doc:`09-first-full-pass`
+- :doc:`10-towers-and-courtyard`
+- :doc:`11-full-hd-bench`

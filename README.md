@@ -10,43 +10,52 @@ registers are in [doc/interface.rst](doc/interface.rst), the plan's review is in
 [doc/design_review.rst](doc/design_review.rst) and the hand-off views are described in
 [doc/handoff.rst](doc/handoff.rst).
 
-![Routed layout](doc/ccm_routed.png)
+![Placed layout](doc/ccm_placed.png)
 
-The routed layout from the flow of commit c2e6136 (`make routed-picture`): SRAMs dark, apply unit red, statistics blue,
-luma yellow, control violet, AHB slave pink, BIST green; cells without a unit name grey.
+The placed layout of the towers floorplan, from the flow of commit f39a1c9 (`make picture`): SRAMs dark,
+apply unit red, statistics blue, luma yellow, control violet, AHB slave pink, BIST green; cells without a
+unit name grey. The north row stands on the north edge, the two towers on the south edge with the
+courtyard between them. The routed layout of the first floorplan ([runs/09](runs/09-first-full-pass.rst))
+is in [doc/ccm_routed.png](doc/ccm_routed.png).
 
-**The block is not signed off.** It has been routed to GDS and a complete `signoff` run has been made on
-it ([runs/09](runs/09-first-full-pass.rst)), which fails the checks listed in
-[signoff/pending](signoff/pending).
+**The block is not signed off.** The first floorplan was routed to GDS and judged by a complete `signoff`
+run ([runs/09](runs/09-first-full-pass.rst)), and every layout check failed against one row of SRAM
+strips. The towers floorplan that replaces it ([runs/10](runs/10-towers-and-courtyard.rst)) has been
+placed and given its clock trees, and its global routing still overflows, so it has not yet reached
+detailed routing or sign-off. Every open item is in [signoff/pending](signoff/pending).
 
 ## RTL freeze
 
-The RTL is frozen as it stands since commit b33d460, with `NUM_MATRICES` = 4. Later RTL changes need a reason from a
-report, a review or a failing test. The outline follows from the scan-inserted netlist at 52%
+The RTL was frozen at commit b33d460, with `NUM_MATRICES` = 4. Later RTL changes need a reason from a
+report, a review or a failing test; the one since is the BIST read-back of the towers review (P2), in
+commits 2f2fa6e and 3ca1400. The outline follows from the scan-inserted netlist at 52%
 utilization on a 2:1 rectangle (`flow/outline.tcl`, report `outline.txt` of the floorplan stage):
 
 | Figure | Value |
 |---|---|
-| Standard cells after scan insertion | 554,818 um2 (492,287 before, 62,531 for the scan flip-flops; 4,308 flip-flops) |
+| Standard cells after scan insertion | 554,818 um2 (492,287 before, 62,531 for the scan flip-flops; 4,308 flip-flops) at the freeze; 561,775 um2 (4,435 flip-flops) with the read-back registers, 52.2% |
 | SRAM macros | 597,960 um2 |
 | Core | 2105.76 x 1054.62 um, from (4.80, 3.78) to (2110.56, 1058.40) |
 | Die | 2115.36 x 1062.18 um |
 
 ## Targets and results
 
-Sign-off figures come from the complete `signoff` run of [runs/09](runs/09-first-full-pass.rst) on the
-layout of the flow of commit c2e6136, with the bench of commit caa931d.
+Layout sign-off figures still come from the complete `signoff` run of [runs/09](runs/09-first-full-pass.rst)
+on the first floorplan (flow of commit c2e6136, bench of commit caa931d), since the towers floorplan has not
+been routed. Figures of the towers floorplan come from [runs/10](runs/10-towers-and-courtyard.rst), flow of
+commit f39a1c9. Bench figures come from the bench of commit 3ca1400.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 1 pixel per cycle | 1.0 pixel per cycle | bench `workload`, sign-off run 09 |
 | Pixel latency | at most 13 cycles, constant | 11 cycles in every run, spread 0 | bench, sign-off run 09 |
-| Core clock, 115 MHz at slow | no negative slack in `func` and `shift` at every corner | setup -8.11 ns at slow (321 endpoints), -1.14 ns at typical, met at fast; hold -0.40 ns at slow, -0.36 ns at fast; `shift` setup met | sign-off run 09 |
+| Core clock, 115 MHz at slow | no negative slack in `func` and `shift` at every corner | first floorplan, routed: setup -8.11 ns at slow (321 endpoints), -1.14 ns at typical, met at fast; hold -0.40 ns at slow, -0.36 ns at fast; `shift` setup met. Towers floorplan at the clock tree (placement parasitics): setup -0.042 ns at slow (one endpoint), hold 0.122 ns at slow and 0.050 ns at fast; at placement with ideal clocks -1.18 ns | sign-off run 09; run 10 |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | 940 pins over the slew limit and 119 over the capacitance limit at slow | sign-off run 09 |
 | SRAM clock offset (R11) | about 0.7 ns ahead at slow and 0.4 ns at fast, SRAM hold met | lead 0.76 to 1.32 ns at slow, 0.32 to 0.61 ns at fast; SRAM input hold met (worst 0.077 ns); 5 delay cells on SRAM inputs | `make routed-timing`, run 09 |
-| Size | about 31,000 cells | 33,883 logic cells without buffers, `NUM_MATRICES` = 4 | `make synth`, [runs/01](runs/01-first-synthesis.rst) |
-| Outline | 2:1, 52% utilization | core 2105.76 x 1054.62 um, 52% at floorplan, 56% routed | `make check-floorplan`, run 09 |
-| Channel openings (R6) | no global-route overflow | 1,194 overflow over the South 2 and South 3 strips (570 on the placed database) | `make groute`, run 09, [runs/08](runs/08-scan-order-and-channel.rst) |
+| Size | about 31,000 cells (estimate) | 42,499 cells by sign-off's count, 33,883 logic cells without buffers, at `NUM_MATRICES` = 4, the lowest accepted; the planned size is corrected to that, since the estimate was low | sign-off run 09, [runs/01](runs/01-first-synthesis.rst) |
+| Outline | 2:1, 52% utilization, die at most 2,250,000 um2, core aspect 1.98 to 2.02 | core 2105.76 x 1054.62 um (1.997), die 2,246,893 um2, 52.2% at floorplan | `make check-floorplan`, run 10 |
+| Channel openings | no global-route overflow | placed database 1,930 overflow (10 rounds); clock-tree database 2,811 in a trial without the tree's non-default rules; over the west tower and at channel W's mouth | `make grt`, run 10 |
+| Macro gaps (P3) | no abutment, no marker on a macro boundary | 2 um between every pair; the kit's deck on each pair: 1,288 M2.b at 0 um, 260 NW.b at 0.5 um, none at 1 um | `scripts/macro_gap_drc.py`, [doc/spec.rst](doc/spec.rst) |
 | Routing, antennas, DRC, LVS | clean | 670 rule violations and 127 shorts, 27 antenna nets, 59 DRC violations, 6 LVS shorts | sign-off run 09 |
 | Static IR drop | at most 2% per rail | 0.06% on VDD, 0.04% on VSS | sign-off run 09 |
 | RC correlation | unit R and C within 5%, path delay within 10% | R within 1.3%; C of Metal2 +24% and Metal5 -54%; 11 of 100 paths beyond 10% (largest 19.3%) | `make rc-correlation`, run 09 |
@@ -68,10 +77,10 @@ the hand-off views. It takes about three hours on 8 threads and runs outside CI.
 | Target | Result |
 |---|---|
 | `make model-test` | model self-test; the committed cases equal what `model/gen_cases.py` writes |
-| `make bench` | the ten bench runs in Verilator |
+| `make bench` | the twelve bench runs in Verilator |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `finish` | flow stages under `build/flow`, to `6_final.odb` and `6_final.gds` |
-| `make grt` | global route of the placed database, to judge congestion |
-| `make check-floorplan`, `make check-floorplan-bad` | the placed design against the plan (utilization, keep-outs, pin sides, macro orientation, chains, layers), and the same check failing on a bad copy |
+| `make grt` | global route of the placed database, to judge congestion, with the nets and usable tracks at each opening |
+| `make check-floorplan`, `make check-floorplan-bad` | the placed design against the plan (utilization, towers, north row, macro gaps, keep-outs, pin sides, macro orientation, chains, layers), and the same check failing on four bad copies |
 | `make check-placed`, `make check-placed-bad` | placement legality and supply connection, and the same on a bad copy |
 | `make early` | `signoff run --early` on the placed database |
 | `make reset-x`, `make reset-x-bad` | four-state simulation in Icarus: no control output unknown after reset, and the same failing on faulty copies |
@@ -80,7 +89,9 @@ the hand-off views. It takes about three hours on 8 threads and runs outside CI.
 | `make clock-report`, `make clock-report-bad` | skew and insertion delay by clock and corner on extracted parasitics, and the same failing on cut clock pins |
 | `make stage-margins`, `make stage-margins-bad` | drift of each stage's slack to sign-off against `flow/stage_margins.toml`, and the same failing on a bad case |
 | `make routed-timing` | the clock tree stage's slack and SRAM pin report (R11) on the routed block with sign-off's parasitics |
-| `make handoff` | GDS, LEF, netlists, SDC, SPEF and Liberty for chip integration in `build/handoff` |
+| `make rc-table` | the flow set-up's RC table fitted to extraction of the routed block (`flow/setup/layer_rc.txt`) |
+| `make handoff`, `make handoff-readback-bad` | GDS, LEF, netlists, SDC, SPEF and Liberty for chip integration in `build/handoff`, each read back by its tool, and the read-back failing on bad views |
+| `make bench-full-hd` | two 1920 x 1080 frames in the bench, outside CI |
 | `make signoff` | all of the above from a clean checkout, and `signoff run signoff/ccm.toml` |
 
 Each flow stage reruns when the content of its inputs changes. `build/` may be a link to a cache folder.
@@ -93,33 +104,38 @@ SG13G2 PDK in `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff` counts as signed o
 
 ## Status
 
-Closed: the specification with the review table, the bit-exact model, the full RTL at `NUM_MATRICES` = 4
-(frozen), the bench with ten runs, constraints for `func` and `shift` with every crossing listed, the
-generated flow set-up, floorplan, grid, scan stitching by location with the shift simulation, the designed
-clock trees with the SRAM clock offset, global and detailed routing to a GDS, a complete `signoff` run in
-both modes at the slow, typical and fast corners ([runs/09](runs/09-first-full-pass.rst)), the project's
-own post-route scripts, coverage in CI.
+Closed: the specification with the review table, the bit-exact model, the full RTL at `NUM_MATRICES` = 4,
+the bench with twelve runs (review cases S5, S8 and S10 among them, every SRAM word read back through
+BIST, each reset alone with a transfer in the first cycle after it), the two-frame 1920 x 1080 run
+([runs/11](runs/11-full-hd-bench.rst)), constraints for `func` and `shift` with every crossing listed, the
+generated flow set-up with its reference ([doc/flow_setup.rst](doc/flow_setup.rst)), the towers floorplan
+with the macro gap from a DRC run of each pair, its floorplan check with four bad cases, grid, scan
+stitching by location with the shift simulation, the designed clock trees with the SRAM clock offset, a
+complete `signoff` run of the first floorplan ([runs/09](runs/09-first-full-pass.rst)), the hand-off views
+with their read-back by the tools that use them ([doc/handoff.rst](doc/handoff.rst)), coverage in CI.
 
 Open, each in [signoff/pending](signoff/pending) with its figure:
 
-- Global routing still overflows by 1,194 over the South 2 and South 3 strips, and the detailed router
-  leaves its violations there: routing rules and shorts, LVS shorts, antenna ratios, slew and capacitance
-  on detoured nets, and setup slack of -8.11 ns on statistics paths that cross the region. Hold misses by
-  up to 0.40 ns on scan and SRAM read-data paths in the statistics channel. The next pass repairs at
-  global route and on the routed database (ECO) once the region has room.
-- The flow's layer RC misses extraction: Metal2 capacitance 24% high and Metal5 54% low, and 11 of the 100
-  worst setup paths are off by more than 10% at global route. The generated RC table is to be set from
-  extraction.
-- The metal fill of run 09 covers TopMetal2, which belongs to the chip, so `make handoff` refuses that
-  routed database. The views were built and read on a copy without that fill (see
-  [doc/handoff.rst](doc/handoff.rst)), and the generated fill rules now end at TopMetal1 for the next pass.
-- The SRAM clocks lead their registers by 0.76 to 1.32 ns at slow and 0.32 to 0.61 ns at fast on the
-  routed block, against about 0.7 and 0.4 ns in the plan, and 5 delay cells remain on SRAM inputs.
-- The locked limit `cells = 62000` is twice the specification's planned size.
+- Global routing of the towers floorplan still overflows (1,930 on the placed database, 2,811 on the
+  clock-tree database in a trial without non-default rules), over the west tower and at channel W's
+  mouth, mostly on three settings buses of the statistics unit whose registers the placer puts beyond
+  the tower. The router's rip-up of the clock-tree database did not end: it took the non-default rule off
+  one statistics clock net for each thirty rounds, 15 in 45 minutes, and was stopped. Detailed routing,
+  the layout checks, sign-off and the hand-off of this floorplan are therefore still to come
+  ([runs/10](runs/10-towers-and-courtyard.rst)).
+- Layout sign-off figures are those of the first floorplan (setup -8.11 ns, hold -0.40 ns, 670 routing
+  violations, 59 DRC violations, 6 LVS shorts, 27 antenna nets), which the towers floorplan replaces.
+- The placed design misses setup by 1.18 ns with ideal clocks, on a luma adder path that the repair
+  after the clock tree closes (-0.042 ns there), against the aim of 5% of the period at placement.
+- The RC table is fitted to extraction by `make rc-table`, which has not yet run on a routed block of the
+  towers floorplan; the last correlation (first floorplan) had Metal2 capacitance 24% high and Metal5
+  54% low.
+- The stage margins are not measured; the clock-tree and global-route repairs use 0.05 ns.
+- No ECO stage on the routed database runs in `make signoff` yet.
+- `make signoff` was started from a clean checkout (commit f39a1c9, then 9aa722c after a fix of the
+  floorplan check) and stopped in global routing, as above.
 - Two mutant survivors that no port shows within the specification: a fetch word dropped only after a line
   shorter than 8 pixels, whose pixels the specification leaves unspecified, and a pixel counter step before
   the first start of frame, whose pixels use the default position either way.
-- Review findings without a full test ([doc/design_review.rst](doc/design_review.rst)): S8 at 1920 pixels
-  wide, and S10 for a commit sampled by a start of frame before BIST.
 - `rst_n` sets the `hclk` side's view of the core reset directly; `crossings` takes that crossing on its
   written reason and does not verify it.
