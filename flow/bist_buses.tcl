@@ -73,8 +73,11 @@ dict for {bus target} $targets {
   }
   set cells [ccm_fanin_cells $registers]
   lassign $target x y
+  set index 0
   foreach cell $cells {
-    $cell setLocation [ccm_dbu $x] [ccm_dbu $y]
+    lassign [ccm_spread $index [llength $cells] $x $y 5.0] cell_x cell_y
+    $cell setLocation [ccm_dbu $cell_x] [ccm_dbu $cell_y]
+    incr index
   }
   puts [format "place: %s, %d registers and %d select cells moved to %.1f %.1f" $bus [llength $registers] \
     [expr {[llength $cells] - [llength $registers]}] $x $y]

@@ -110,3 +110,13 @@ proc ccm_stage_margin {stage check} {
   }
   return $value
 }
+
+# position INDEX of COUNT cells spread on a square grid of PITCH um centred on X Y, so that
+# cells moved to one place do not land on one spot
+proc ccm_spread {index count x y pitch} {
+  set side [expr {int(ceil(sqrt($count)))}]
+  set column [expr {$index % $side}]
+  set row [expr {$index / $side}]
+  set offset [expr {($side - 1) / 2.0}]
+  return [list [expr {$x + ($column - $offset) * $pitch}] [expr {$y + ($row - $offset) * $pitch}]]
+}

@@ -24,6 +24,7 @@ set places [dict create \
   channel_e [list [expr {$sa_x0 - 45.0}] [expr {($sa_y1 + $sb_y0) / 2.0}]]]
 
 set split 0
+set placed_in {}
 set branch_buffers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
@@ -63,6 +64,7 @@ foreach net [$block getNets] {
       continue
     }
     set buffer [odb::dbInst_create $block $buffer_master "sram_branch_$split"]
+    dict lappend placed_in $pocket $buffer
     set branch [odb::dbNet_create $block "sram_branch_net_$split"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch
@@ -70,13 +72,22 @@ foreach net [$block getNets] {
       $iterm disconnect
       $iterm connect $branch
     }
-    lassign [dict get $places $pocket] x y
-    $buffer setLocation [ccm_dbu $x] [ccm_dbu $y]
     $buffer setPlacementStatus PLACED
     lappend branch_buffers $buffer
     incr split
   }
 }
+# the buffers of each place spread on a grid around it
+dict for {pocket buffers} $placed_in {
+  lassign [dict get $places $pocket] x y
+  set index 0
+  foreach buffer $buffers {
+    lassign [ccm_spread $index [llength $buffers] $x $y 5.0] buffer_x buffer_y
+    $buffer setLocation [ccm_dbu $buffer_x] [ccm_dbu $buffer_y]
+    incr index
+  }
+}
+
 # global_connect skips dont-touch cells, so the buffers are marked once connected
 global_connect
 foreach buffer $branch_buffers {
