@@ -30,6 +30,9 @@ No  Change                                           Overflow   Setup   Hold    
 10h channels 240 um                                  3,164      -2.07   -0.42   743/778
 10i channels 200 um, Metal3 adjustment 0.3           1,930      -2.62   -0.62   700/761
 10k as 10i, every net split at the mouths            2,397      -3.99   -0.55   728/761
+10l as 10i, moved cells and branch buffers spread    1,780      -3.28   -0.62   709/761
+    on a 5 um grid instead of one point
+10m as 10l, every net split at the mouths            2,624      -4.59   -0.55   722/761
 === ================================================ ========== ======= ======= ===========
 
 Setup and hold are the global-route estimate of the placed database with ideal clocks. Usable tracks are
@@ -74,6 +77,14 @@ and whose loads are in channel W.
 10k. Splitting every net with pins on both sides of a mouth, with a buffer at the mouth, cleared the
 markers over the towers but put about 1,100 buffers at two points, crowded the mouths and cost 1.4 ns of
 setup. It was dropped, and the full run uses 10i.
+
+10l and 10m, after the full run had stopped in global routing (below). The cells that 10i moves after
+global placement (the read-back registers with their select logic, and the branch buffers) were spread on
+a grid of 5 um around each target instead of one point, which took overflow to 1,780, with the settings
+buses over the west tower still the largest part. Splitting every net at the mouths again, now with the
+buffers spread (10m), cleared the markers over the towers (539 fewer markers on tiles without capacity) but moved
+them into channel W's mouth and the courtyard's west side, where 722 nets meet 761 usable tracks, and
+overflow rose to 2,624 with setup at -4.59 ns. The committed flow is 10l.
 
 The crossing counts of 10i by kind, on the placed database:
 

@@ -35,6 +35,7 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
 10a towers, channels 120 um    da8fc98  place, grt     -1.51    \-        -0.47    4,711    \-    \-
 10i towers, channels 200 um,   f39a1c9  place, grt     -2.62    \-        -0.62    1,930    \-    561,775
     Metal3 adjustment 0.3
+10l towers, cells spread       f906f49  place, grt     -3.28    \-        -0.62    1,780    \-    \-
 10  towers                     f39a1c9  clock tree     -0.042   -0.042    0.050    \-       \-    \-
 10  towers, trial without      f39a1c9  global route   -2.25    -196.3    -0.15    2,811    \-    \-
     non-default rules
