@@ -54,7 +54,7 @@ commit f39a1c9. Bench figures come from the bench of commit 3ca1400.
 | SRAM clock offset (R11) | about 0.7 ns ahead at slow and 0.4 ns at fast, SRAM hold met | lead 0.76 to 1.32 ns at slow, 0.32 to 0.61 ns at fast; SRAM input hold met (worst 0.077 ns); 5 delay cells on SRAM inputs | `make routed-timing`, run 09 |
 | Size | about 31,000 cells (estimate) | 42,499 cells by sign-off's count, 33,883 logic cells without buffers, at `NUM_MATRICES` = 4, the lowest accepted; the planned size is corrected to that, since the estimate was low | sign-off run 09, [runs/01](runs/01-first-synthesis.rst) |
 | Outline | 2:1, 52% utilization, die at most 2,250,000 um2, core aspect 1.98 to 2.02 | core 2105.76 x 1054.62 um (1.997), die 2,246,893 um2, 52.2% at floorplan | `make check-floorplan`, run 10 |
-| Channel openings | no global-route overflow | placed database 1,930 overflow (10 rounds); clock-tree database 2,811 in a trial without the tree's non-default rules; over the west tower and at channel W's mouth | `make grt`, run 10 |
+| Channel openings | no global-route overflow | placed database 1,780 overflow (10 rounds, flow of commit f906f49; 1,930 in the full run of f39a1c9); clock-tree database 2,811 in a trial without the tree's non-default rules; over the west tower and at channel W's mouth | `make grt`, run 10 |
 | Macro gaps (P3) | no abutment, no marker on a macro boundary | 2 um between every pair; the kit's deck on each pair: 1,288 M2.b at 0 um, 260 NW.b at 0.5 um, none at 1 um | `scripts/macro_gap_drc.py`, [doc/spec.rst](doc/spec.rst) |
 | Routing, antennas, DRC, LVS | clean | 670 rule violations and 127 shorts, 27 antenna nets, 59 DRC violations, 6 LVS shorts | sign-off run 09 |
 | Static IR drop | at most 2% per rail | 0.06% on VDD, 0.04% on VSS | sign-off run 09 |
@@ -116,7 +116,7 @@ with their read-back by the tools that use them ([doc/handoff.rst](doc/handoff.r
 
 Open, each in [signoff/pending](signoff/pending) with its figure:
 
-- Global routing of the towers floorplan still overflows (1,930 on the placed database, 2,811 on the
+- Global routing of the towers floorplan still overflows (1,780 on the placed database, 2,811 on the
   clock-tree database in a trial without non-default rules), over the west tower and at channel W's
   mouth, mostly on three settings buses of the statistics unit whose registers the placer puts beyond
   the tower. The router's rip-up of the clock-tree database did not end: it took the non-default rule off
