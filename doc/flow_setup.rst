@@ -109,10 +109,14 @@ configuration's TopMetal2. Global routing holds back capacity on each layer, mor
 Layer  Held back
 ====== ==========
 Metal2 0.65
-Metal3 0.5
+Metal3 0.3
 Metal4 0.15
 Metal5 0.15
 ====== ==========
+
+Metal2 loses most, to the cells' pin access and the vias down to Metal1. Metal3 keeps 0.3, because at
+0.5 the mouths of the channels between SRAM strips, which only Metal3 and Metal5 cross, offered fewer
+tracks than the nets that must pass them (``runs/10``).
 
 The grid itself is set by ``flow/pdn.tcl`` and is not part of the set-up.
 
@@ -202,10 +206,20 @@ A new block must not:
 Correlation
 -----------
 
-To be filled from ``make rc-correlation`` on the routed database of the current floorplan: unit R and C of
-each layer before routing against extraction, and the 100 worst setup paths.
+``make rc-table`` fits the unit R and C of each signal layer to the extraction of a routed block and writes
+them to ``flow/setup/layer_rc.txt``, which the generator then takes in place of the platform's
+correlation (``--rc-table``). ``make rc-correlation`` compares the layers' unit R and C before routing with
+extraction (within 5%) and the global-route delay of the 100 worst setup paths with their extracted
+delay (within 10%). Neither has run on a routed block of the towers floorplan, which has not been routed,
+so ``layer_rc.txt`` does not exist yet and the table above is the platform's. On the first floorplan
+(``runs/09``) the unit R of every layer was within 1.3% of extraction, the capacitance of Metal2 was 24%
+high and that of Metal5 54% low, and 11 of the 100 paths were off by more than 10% (19.3% at most).
 
 Stage margins
 -------------
 
-To be filled from ``make stage-margins`` with the margins of ``flow/stage_margins.toml``.
+``flow/stage_margins.toml`` holds the setup and hold margins of placement, clock tree and global routing,
+each with its reason. The clock-tree and global-route margins are also the repair margins of those
+stages. None has been measured on the towers floorplan: the placement margins are unset and the others
+hold the earlier repair margin of 0.05 ns, so ``make stage-margins`` fails until a pass of this floorplan
+reaches sign-off and the margins are set from its drift.

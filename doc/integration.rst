@@ -30,7 +30,7 @@ Outline and floorplan
 The core runs from (4.80, 3.78) to (2110.56, 1058.40) um. The eight SRAMs stand in a row along the north
 edge and in two towers on the south edge, and no two of them abut. The logic lies in the courtyard between
 the towers and in the middle band between the towers and the north row. The positions below are those of
-the placed database of the floorplan of commit da8fc98. That floorplan has not been routed yet.
+the placed database of the floorplan of commit f906f49. That floorplan has not been routed yet.
 
 ========= =================================== =========== ================= ================== =========
 Instance  Macro                               Orientation Lower left (um)   Upper right (um)   Pins face
@@ -38,17 +38,18 @@ Instance  Macro                               Orientation Lower left (um)   Uppe
 ``u_zt``  ``RM_IHPSG13_1P_512x16_c2_bm_bist`` R0          (300.00, 867.06)  (536.80, 1058.40)  south
 ``u_cg0`` ``RM_IHPSG13_1P_512x64_c2_bm_bist`` R0          (539.04, 867.06)  (1323.52, 1058.40) south
 ``u_cg1`` ``RM_IHPSG13_1P_512x64_c2_bm_bist`` R0          (1325.76, 867.06) (2110.24, 1058.40) south
-``u_gg``  ``RM_IHPSG13_1P_64x64_c2_bm_bist``  MX          (4.80, 3.78)      (789.28, 68.14)    north
-``u_wc``  ``RM_IHPSG13_1P_64x64_c2_bm_bist``  R0          (4.80, 189.00)    (789.28, 253.36)   south
-``u_bsr`` ``RM_IHPSG13_1P_64x64_c2_bm_bist``  MX          (4.80, 257.04)    (789.28, 321.40)   north
-``u_sa``  ``RM_IHPSG13_1P_64x64_c2_bm_bist``  MX          (1325.76, 3.78)   (2110.24, 68.14)   north
-``u_sb``  ``RM_IHPSG13_1P_64x64_c2_bm_bist``  R0          (1325.76, 189.00) (2110.24, 253.36)  south
+``u_gg``  ``RM_IHPSG13_1P_64x64_c2_bm_bist``  MX          (4.80, 8.84)      (789.28, 73.20)    north
+``u_wc``  ``RM_IHPSG13_1P_64x64_c2_bm_bist``  R0          (4.80, 279.60)    (789.28, 343.96)   south
+``u_bsr`` ``RM_IHPSG13_1P_64x64_c2_bm_bist``  MX          (4.80, 347.24)    (789.28, 411.60)   north
+``u_sa``  ``RM_IHPSG13_1P_64x64_c2_bm_bist``  MX          (1325.76, 8.84)   (2110.24, 73.20)   north
+``u_sb``  ``RM_IHPSG13_1P_64x64_c2_bm_bist``  R0          (1325.76, 279.60) (2110.24, 343.96)  south
 ========= =================================== =========== ================= ================== =========
 
 Each SRAM is the instance ``u_macro`` inside its wrapper, for example ``u_apply.u_cg0.u_macro`` and
 ``u_stats.u_gg.u_macro``. The west tower is aligned to the core's west edge, and its channel W between
-``u_gg`` and ``u_wc`` is 120.86 um tall. The east tower is aligned to the core's east edge, with channel E,
-also 120.86 um, between ``u_sa`` and ``u_sb``. The courtyard is 536.48 um wide, from x = 789.28 to
+``u_gg`` and ``u_wc`` is 206.4 um tall. The east tower is aligned to the core's east edge, with channel E,
+also 206.4 um, between ``u_sa`` and ``u_sb``. ``u_gg`` and ``u_sa`` stand 5.06 um above the core's south
+edge, so that their pin edges clear a global-route tile edge. The courtyard is 536.48 um wide, from x = 789.28 to
 1325.76 um, and reaches from the south edge to the middle band.
 
 Pins
@@ -57,8 +58,8 @@ Pins
 ======================================================== ===== ====== ==== =================================
 Ports                                                    Edge  Layer  Pins Extent along the edge (um)
 ======================================================== ===== ====== ==== =================================
-``clk``, ``rst_n``, ``pix_in_*``                         West  Metal3 35   y = 492.24 to 696.36
-``pix_out_*``                                            East  Metal3 33   y = 464.10 to 656.04
+``clk``, ``rst_n``, ``pix_in_*``                         West  Metal3 35   y = 537.18 to 741.30
+``pix_out_*``                                            East  Metal3 33   y = 509.46 to 701.40
 ``hclk``, ``hresetn``, AHB-Lite slave, ``irq``           North Metal2 89   x = 21.60 to 288.48
 ``bist_*``, ``test_mode``, ``scan_en``, ``scan_in``,     South Metal2 228  x = 800.64 to 1314.72
 ``scan_out``
