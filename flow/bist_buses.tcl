@@ -13,13 +13,17 @@ lassign [ccm_macro_box u_sa] sa_x0 sa_y0 sa_x1 sa_y1
 lassign [ccm_macro_box u_sb] sb_x0 sb_y0 sb_x1 sb_y1
 lassign [ccm_macro_box u_cg0] cg0_x0 cg0_y0 cg0_x1 cg0_y1
 
+# Each target is a centre and the pitch of the grid that the cells spread on. u_bsr's
+# read-back registers stand 65 um above the tower on a 10 um grid, clear of the tower-top
+# branch buffers: on a 5 um grid at 25 um they and those buffers shared one 60 um square at
+# the tower's north-east corner at over 100% cell density (runs/15).
 # Channel W's bus is selected halfway along the channel: next to the mouth, its 128 inputs
 # from both strips filled the channel's horizontal tracks in front of it (runs/14).
 set targets [dict create \
-  u_bist_west [list [expr {($gg_x0 + $gg_x1) / 2.0}] [expr {($gg_y1 + $wc_y0) / 2.0}]] \
-  u_bist_bsr [list [expr {$bsr_x1 - 30.0}] [expr {$bsr_y1 + 25.0}]] \
-  u_bist_east [list [expr {$sa_x0 + 80.0}] [expr {($sa_y1 + $sb_y0) / 2.0}]] \
-  u_bist_north [list $cg0_x1 [expr {$cg0_y0 - 25.0}]]]
+  u_bist_west [list [expr {($gg_x0 + $gg_x1) / 2.0}] [expr {($gg_y1 + $wc_y0) / 2.0}] 5.0] \
+  u_bist_bsr [list [expr {$bsr_x1 - 70.0}] [expr {$bsr_y1 + 65.0}] 10.0] \
+  u_bist_east [list [expr {$sa_x0 + 80.0}] [expr {($sa_y1 + $sb_y0) / 2.0}] 5.0] \
+  u_bist_north [list $cg0_x1 [expr {$cg0_y0 - 25.0}] 5.0]]
 
 proc ccm_fanin_cells {registers} {
   set moved [dict create]
@@ -74,10 +78,10 @@ dict for {bus target} $targets {
     utl::error FLW 12 "no register of $bus"
   }
   set cells [ccm_fanin_cells $registers]
-  lassign $target x y
+  lassign $target x y pitch
   set index 0
   foreach cell $cells {
-    lassign [ccm_spread $index [llength $cells] $x $y 5.0] cell_x cell_y
+    lassign [ccm_spread $index [llength $cells] $x $y $pitch] cell_x cell_y
     $cell setLocation [ccm_dbu $cell_x] [ccm_dbu $cell_y]
     incr index
   }

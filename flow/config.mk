@@ -47,7 +47,14 @@ export MACRO_ROWS_HALO_Y = 10
 export PDN_TCL = $(CCM_FLOW_DIR)/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.62
+# The standard cells fill 40% of the area left by the macros. At a target density of 0.62 the
+# placer packed the logic of the middle band and the courtyard's north-west corner at 64%
+# (runs/15), where the global router then met full horizontal and vertical capacity and
+# routed nets round it (a 2-pin 350 um BIST net with 2.4 mm of guides), and the detailed
+# router and the repairs made those detours the setup misses of the routed block. A target
+# of 0.50 leaves the placer room to spread that logic into the half-empty east and west of
+# the middle band.
+export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(CCM_FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(CCM_FLOW_DIR)/place_checks.tcl
 export CCM_SCAN_CHAINS = 9

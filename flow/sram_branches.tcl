@@ -20,7 +20,7 @@ set pockets [dict create \
   channel_e [list [ccm_macro u_sa] [ccm_macro u_sb]]]
 set places [dict create \
   channel_w [list [expr {$gg_x1 + 45.0}] [expr {($gg_y1 + $wc_y0) / 2.0}]] \
-  tower_top [list [expr {$gg_x1 + 15.0}] [expr {$bsr_y1 + 15.0}]] \
+  tower_top [list [expr {$gg_x1 + 60.0}] [expr {$bsr_y1 - 10.0}]] \
   channel_e [list [expr {$sa_x0 - 45.0}] [expr {($sa_y1 + $sb_y0) / 2.0}]]]
 
 # The timing-driven global placement has already buffered the long nets, with its buffers on
@@ -145,12 +145,16 @@ foreach net [$block getNets] {
     incr split
   }
 }
-# the buffers of each place spread on a grid around it
+# The buffers of each place spread on a grid around it. The tower-top buffers (about 140)
+# stand on a 10 um grid in the courtyard beside u_bsr's level, clear of the read-back
+# registers above the tower: on a 5 um grid at the corner the two groups shared a 60 um
+# square at over 100% cell density, where the global router found no track left (runs/15).
+set pitches [dict create channel_w 5.0 tower_top 10.0 channel_e 5.0]
 dict for {pocket buffers} $placed_in {
   lassign [dict get $places $pocket] x y
   set index 0
   foreach buffer $buffers {
-    lassign [ccm_spread $index [llength $buffers] $x $y 5.0] buffer_x buffer_y
+    lassign [ccm_spread $index [llength $buffers] $x $y [dict get $pitches $pocket]] buffer_x buffer_y
     $buffer setLocation [ccm_dbu $buffer_x] [ccm_dbu $buffer_y]
     incr index
   }
