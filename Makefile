@@ -83,5 +83,6 @@ signoff: all finish power-sources routed-picture
 	  stage-margins stage-margins-bad handoff handoff-bad handoff-readback-bad; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
+	if [ -f $(CCM_RESULTS)/eco_failed.txt ]; then failed="$$failed eco"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"

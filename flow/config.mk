@@ -47,14 +47,11 @@ export MACRO_ROWS_HALO_Y = 10
 export PDN_TCL = $(CCM_FLOW_DIR)/pdn.tcl
 
 # placement
-# The standard cells fill 40% of the area left by the macros. At a target density of 0.62 the
-# placer packed the logic of the middle band and the courtyard's north-west corner at 64%
-# (runs/15), where the global router then met full horizontal and vertical capacity and
-# routed nets round it (a 2-pin 350 um BIST net with 2.4 mm of guides), and the detailed
-# router and the repairs made those detours the setup misses of the routed block. A target
-# of 0.50 leaves the placer room to spread that logic into the half-empty east and west of
-# the middle band.
-export PLACE_DENSITY = 0.50
+# The standard cells fill 40% of the area left by the macros, and the placer packs the logic of
+# the middle band and the courtyard's north-west corner at its target density. A target of 0.50
+# instead of 0.62 spread cells into the channels, whose mouths then overflowed: 657 overflow after
+# 30 rounds of global route, 562 of it over the towers, against none at 0.62 (runs/16).
+export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(CCM_FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(CCM_FLOW_DIR)/place_checks.tcl
 export CCM_SCAN_CHAINS = 9

@@ -52,6 +52,167 @@ proc ccm_eco_snapshot {} {
   return [list $cells $nets]
 }
 
+# The detailed router reads a routed net back wrongly when a path that ends on a point with
+# its own extension (the truncated pin-access wires on the SRAM pins and the ports) is
+# continued by a path that turns: it joins the two into one diagonal segment and stops on
+# DRT-1010 (first seen when this stage was tried on run 09's routed database). Such a point
+# is written again without the extension and moved along its wire by the difference between
+# its extension and the layer's default half-width, which draws the same shapes. Each
+# rewritten wire is compared shape by shape with the wire before; a wire that holds anything
+# else than paths, points, vias and patches, or whose shapes differ, is routed again instead.
+# The database interface gives no patch offsets to a script, so they are read, in the order
+# of the wire, from a DEF copy of the routed block.
+proc ccm_def_patches {file} {
+  set patches {}
+  set input [open $file]
+  set in_nets 0
+  set name ""
+  while {[gets $input line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [regexp {^NETS } $line]
+      continue
+    }
+    if {[regexp {^END NETS} $line]} {
+      break
+    }
+    if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
+      continue
+    }
+    foreach {- x1 y1 x2 y2} [regexp -all -inline {RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line] {
+      dict lappend patches $name [list $x1 $y1 $x2 $y2]
+    }
+  }
+  close $input
+  return $patches
+}
+proc ccm_wire_shapes {wire} {
+  set shapes {}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $shape]} {
+      set box [odb::dbWirePathShape_shape_get $shape]
+      if {[$box isVia]} {
+        set layer [[$box getTechVia] getName]
+      } else {
+        set layer [[$box getTechLayer] getName]
+      }
+      lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+
+# returns 1 when the wire was written again without extensions, 0 when it has none,
+# and -1 when it has one that cannot be written so
+proc ccm_wire_unextend {wire patches} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set paths {}
+  set path {}
+  set extended 0
+  set patched 0
+  set patch 0
+  while {1} {
+    set op [$decoder next]
+    if {$op == 12} {
+      break
+    }
+    switch $op {
+      0 {
+        if {[llength $path]} {
+          lappend paths $path
+        }
+        set path [list [list PATH [$decoder getLayer] [$decoder getWireType]]]
+      }
+      4 {
+        lappend path [list POINT {*}[$decoder getPoint]]
+      }
+      5 {
+        lappend path [list EXT {*}[$decoder getPoint_ext]]
+        set extended 1
+      }
+      7 {
+        lappend path [list VIA [$decoder getTechVia]]
+      }
+      8 {
+        # a patch, with its offsets from the point before it read from the DEF copy
+        if {$patch >= [llength $patches]} {
+          set patched 1
+        } else {
+          lappend path [list RECT {*}[lindex $patches $patch]]
+        }
+        incr patch
+      }
+      default {
+        # junctions, shorts, virtual wires, rules, block vias and pin marks are not written
+        # by the detailed router here
+        return [expr {$extended ? -1 : 0}]
+      }
+    }
+  }
+  if {!$extended} {
+    return 0
+  }
+  if {$patched || $patch != [llength $patches]} {
+    return -1
+  }
+  lappend paths $path
+  set before [ccm_wire_shapes $wire]
+
+  # each path's points: an extended point next to another point moves along the wire
+  set rewritten {}
+  foreach path $paths {
+    set half [expr {[[lindex $path 0 1] getWidth] / 2}]
+    set points [lsearch -all -regexp [lmap op $path {lindex $op 0}] {^(POINT|EXT)$}]
+    set new $path
+    foreach index $points {
+      set op [lindex $path $index]
+      if {[lindex $op 0] ne "EXT"} {
+        continue
+      }
+      lassign $op - x y ext
+      # the neighbouring point on the same wire, and nothing drawn from this point after it
+      set position [lsearch $points $index]
+      set other [expr {$position == 0 ? [lindex $points 1] : [lindex $points [expr {$position - 1}]]}]
+      set next [lindex $path [expr {$index + 1}] 0]
+      if {$other eq "" || [llength $points] != 2 || $next in {VIA RECT}} {
+        return -1
+      }
+      lassign [lrange [lindex $path $other] 1 2] ox oy
+      set dx [expr {($x > $ox) - ($x < $ox)}]
+      set dy [expr {($y > $oy) - ($y < $oy)}]
+      if {$dx != 0 && $dy != 0 || $dx == 0 && $dy == 0} {
+        return -1
+      }
+      set shift [expr {$ext - $half}]
+      set new [lreplace $new $index $index [list POINT [expr {$x + $dx * $shift}] [expr {$y + $dy * $shift}]]]
+    }
+    lappend rewritten $new
+  }
+
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach path $rewritten {
+    foreach op $path {
+      switch [lindex $op 0] {
+        PATH { $encoder newPath [lindex $op 1] [lindex $op 2] }
+        POINT { $encoder addPoint [lindex $op 1] [lindex $op 2] }
+        EXT { $encoder addPoint [lindex $op 1] [lindex $op 2] [lindex $op 3] }
+        VIA { $encoder addTechVia [lindex $op 1] }
+        RECT { $encoder addRect {*}[lrange $op 1 4] }
+      }
+    }
+  }
+  $encoder end
+  if {[ccm_wire_shapes $wire] ne $before} {
+    return -1
+  }
+  return 1
+}
+
 if {![grt::have_routes]} {
   utl::error FLW 130 "eco: the routed database carries no global routes to route changes incrementally"
 }
@@ -62,6 +223,29 @@ lassign [ccm_eco_figures before] setup hold slew capacitance
 if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
   puts "eco: nothing to repair"
 } else {
+  # the wires that the detailed router would read back wrongly (see ccm_wire_unextend), written
+  # again before the repairs begin their incremental global route
+  set def $::env(RESULTS_DIR)/5_2_eco_wires.def
+  write_def $def
+  set patches [ccm_def_patches $def]
+  file delete $def
+  set unextended 0
+  set failed 0
+  set rewrite_failed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set net_patches [expr {[dict exists $patches [$net getName]] ? [dict get $patches [$net getName]] : {}}]
+    set result [ccm_wire_unextend [$net getWire] $net_patches]
+    if {$result == 1} {
+      incr unextended
+    } elseif {$result == -1} {
+      incr failed
+      lappend rewrite_failed [$net getName]
+    }
+  }
+  puts "eco: $unextended wires written again without pin-access extensions, $failed routed again instead"
   lassign [ccm_eco_snapshot] cells_before nets_before
   set_dont_use $::env(DONT_USE_CELLS)
   set_placement_padding -global \
@@ -92,23 +276,8 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
       }
     }
   }
-  # The detailed router reads back a pin's off-grid access segment on an SRAM or a port as a
-  # non-orthogonal wire and stops (DRT-1010), so every net on an SRAM pin or a port is routed
-  # again too.
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    if {[llength [$net getBTerms]]} {
-      dict set touched [$net getName] 1
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        dict set touched [$net getName] 1
-        break
-      }
-    }
+  foreach name $rewrite_failed {
+    dict set touched $name 1
   }
   set rerouted 0
   foreach name [dict keys $touched] {

@@ -137,10 +137,15 @@ $(CCM_STAMPS)/route: $(CCM_STAMPS)/groute ccm-flow-force
 	  $(CCM_ORFS) do-5_2_route $(CCM_ROUTE_SETTINGS) \
 	  && cp $(CCM_RESULTS)/5_2_route.odb $(CCM_RESULTS)/5_2_detail.odb)
 
-# the ECO on the routed database (flow/eco.tcl), then fill cells
+# The ECO on the routed database (flow/eco.tcl), then fill cells. An ECO that fails leaves the
+# detailed router's database to go on unrepaired, so that fill, GDS and sign-off still show
+# the block, and writes eco_failed.txt, which fails make signoff at its end.
 $(CCM_STAMPS)/eco: $(CCM_STAMPS)/route ccm-flow-force
 	$(call ccm_stage,eco,$(CCM_ECO_INPUTS),$(CCM_RESULTS)/5_route.odb,\
-	  $(CCM_ORFS) run RUN_SCRIPT=$(CCM_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco $(CCM_ROUTE_SETTINGS) \
+	  rm -f $(CCM_RESULTS)/eco_failed.txt \
+	  && { $(CCM_ORFS) run RUN_SCRIPT=$(CCM_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco $(CCM_ROUTE_SETTINGS) \
+	    || { echo "eco: failed (see 5_2_eco.log); the detailed-routed database goes on without the ECO" \
+	      | tee $(CCM_RESULTS)/eco_failed.txt && cp $(CCM_RESULTS)/5_2_detail.odb $(CCM_RESULTS)/5_2_route.odb; }; } \
 	  && $(CCM_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(CCM_STAMPS)/finish: $(CCM_STAMPS)/eco ccm-flow-force
