@@ -217,35 +217,37 @@ if {![grt::have_routes]} {
   utl::error FLW 130 "eco: the routed database carries no global routes to route changes incrementally"
 }
 
+# The wires that the detailed router would read back wrongly (see ccm_wire_unextend) are written
+# again first: extraction orders every wire into branches from junctions, which this pass does
+# not rewrite.
+set def $::env(RESULTS_DIR)/5_2_eco_wires.def
+write_def $def
+set patches [ccm_def_patches $def]
+file delete $def
+set unextended 0
+set failed 0
+set rewrite_failed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set net_patches [expr {[dict exists $patches [$net getName]] ? [dict get $patches [$net getName]] : {}}]
+  set result [ccm_wire_unextend [$net getWire] $net_patches]
+  if {$result == 1} {
+    incr unextended
+  } elseif {$result == -1} {
+    incr failed
+    lappend rewrite_failed [$net getName]
+  }
+}
+puts "eco: $unextended wires written again without pin-access extensions, $failed routed again instead"
+
 ccm_eco_extract 5_2_eco_before
 lassign [ccm_eco_figures before] setup hold slew capacitance
 
 if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
   puts "eco: nothing to repair"
 } else {
-  # the wires that the detailed router would read back wrongly (see ccm_wire_unextend), written
-  # again before the repairs begin their incremental global route
-  set def $::env(RESULTS_DIR)/5_2_eco_wires.def
-  write_def $def
-  set patches [ccm_def_patches $def]
-  file delete $def
-  set unextended 0
-  set failed 0
-  set rewrite_failed {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set net_patches [expr {[dict exists $patches [$net getName]] ? [dict get $patches [$net getName]] : {}}]
-    set result [ccm_wire_unextend [$net getWire] $net_patches]
-    if {$result == 1} {
-      incr unextended
-    } elseif {$result == -1} {
-      incr failed
-      lappend rewrite_failed [$net getName]
-    }
-  }
-  puts "eco: $unextended wires written again without pin-access extensions, $failed routed again instead"
   lassign [ccm_eco_snapshot] cells_before nets_before
   set_dont_use $::env(DONT_USE_CELLS)
   set_placement_padding -global \
