@@ -88,10 +88,15 @@ one clock net per thirty rounds of rip-up (``GRT-0273``), and on the towers floo
 ``-apply_ndr`` back and checks that every clock net keeps its rule through global route.
 
 After detailed routing, the ECO stage (``flow/eco.tcl``) repairs slack, slew and capacitance on
-extracted parasitics and routes again only the nets it changed, together with every net on an SRAM pin
-or a port, whose pin-access segments the detailed router does not accept when it reads a routed database
-back (``DRT-1010``). It is part of the flow, not of the set-up, and has not yet run to its end on a routed
-block of this floorplan (run 12).
+extracted parasitics, gives the changed nets new global routes, then takes out every signal wire and
+routes the block again in detail from the global routes, with the route stage's antenna rounds. Routing
+only the changed nets against the kept wires does not work with this router: a re-read wire that ends on
+an extended pin-access point is joined with the next path into a diagonal segment (``DRT-1010``), and
+with those wires rewritten, the first round still counted over 500,000 violations against the wires
+that extraction had reordered into branches and stripped of their patches (``runs/17``). For the same
+reason the stage writes its database before its closing extraction. A failed ECO leaves the detailed
+router's database to go on and fails ``make signoff`` at its end. It is part of the flow, not of the
+set-up; on the towers floorplan it took 83 minutes at 8 threads (run 17).
 
 Synthesis takes ``sg13g2_buf_1`` as the smallest buffer and ``sg13g2_buf_4`` with 6 fF as ABC's driver
 and load, all from the platform.

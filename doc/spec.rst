@@ -431,8 +431,12 @@ register of its own at the tower's top, channel E's two on another, and the nort
 and the two west registers join on the way to the BIST port. After global placement, these registers and
 their select logic are moved next to their groups (channel W's halfway along the channel, so that its
 inputs do not fill the tracks in front of the mouth), and every SRAM net with pins inside a channel and
-elsewhere is split, so that a buffer at the channel's mouth (or at the west tower's north-east corner for
-``u_bsr``) drives that branch. The buffers that timing-driven global placement has already put on these
+elsewhere is split, so that a buffer at the channel's mouth (or beside the west tower's north-east corner
+for ``u_bsr``) drives that branch. At the tower's top the two groups stand apart on 10 um grids: the
+branch buffers for ``u_bsr`` in the courtyard 60 um east of the tower at ``u_bsr``'s level, its read-back
+register and select 65 um above the tower and 70 um west of its corner. On one 5 um grid at the corner the
+two shared a 60 um square at over 100% cell density, and the global router routed nets round it
+(``runs/16``, ``runs/17``). The buffers that timing-driven global placement has already put on these
 nets are taken out first, since legalization moves those that land on a strip into the nearest channel.
 The scan chains are stitched after these moves. The placer sees only wire length and the global router
 would otherwise take such nets straight over a strip, where no vertical track exists (``runs/13``).

@@ -11,8 +11,8 @@
 # wire that ends on an extended pin-access point is joined with the next path into a diagonal
 # segment (DRT-1010, run 09's database), and with those wires rewritten, the router's first
 # round on run 15's database counted over 500,000 violations against wires that extraction
-# had reordered into branches (runs/17). A fresh detailed route keeps the global routes, so
-# the repaired timing stays close to what the repairs saw.
+# had reordered into branches and stripped of their patches (runs/17). A fresh detailed route
+# keeps the global routes, so the repaired timing stays close to what the repairs saw.
 #
 # The stage writes 5_2_route.odb from 5_2_detail.odb (the detailed router's result), so that it
 # can run again without routing the block again.
@@ -70,7 +70,9 @@ ccm_eco_extract 5_2_eco_before
 lassign [ccm_eco_figures before] setup hold slew capacitance
 
 if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
+  # the detailed router's database as it was: the extraction above has reordered its wires
   puts "eco: nothing to repair"
+  file copy -force $::env(RESULTS_DIR)/5_2_detail.odb $::env(RESULTS_DIR)/5_2_route.odb
 } else {
   lassign [ccm_eco_snapshot] cells_before nets_before
   set_dont_use $::env(DONT_USE_CELLS)
@@ -142,8 +144,9 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
   global_connect
+  # Written before the extraction: extraction orders every wire into branches from junctions and
+  # drops the detailed router's patches, which left 9,732 minimum-area markers at sign-off (run 17).
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   ccm_eco_extract 5_2_eco_after
   ccm_eco_figures after
 }
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
