@@ -69,22 +69,22 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
 15  towers routed, no ECO      83aa095  global route   -4.91    -227.1    \-       0        \-    \-
 15  towers routed, no ECO      83aa095  detailed route -6.73    \-        -0.56    \-       0     \-
 15  towers routed, no ECO      83aa095  sign-off       -7.99    -595.6    -0.49    \-       0     \-
-16  density 0.50, stopped     9f7f338  placement      -2.32    -303.5    \-       \-       \-    \-
-16  density 0.50, stopped     9f7f338  clock tree     -0.42    -3.96     \-       \-       \-    \-
-16  density 0.50, stopped     9f7f338  global route   \-       \-        \-       657      \-    \-
-17  tower-top groups spread,  c6e55da  placement      -1.58    -84.35    \-       \-       \-    \-
+16  density 0.50, stopped      9f7f338  placement      -2.32    -303.5    \-       \-       \-    \-
+16  density 0.50, stopped      9f7f338  clock tree     -0.42    -3.96     \-       \-       \-    \-
+16  density 0.50, stopped      9f7f338  global route   \-       \-        \-       657      \-    \-
+17  tower-top groups spread,   c6e55da  placement      -1.58    -84.35    \-       \-       \-    \-
     ECO routed again
-17  tower-top groups spread,  c6e55da  clock tree     0.059    0.000     0.050    \-       \-    \-
+17  tower-top groups spread,   c6e55da  clock tree     0.059    0.000     0.050    \-       \-    \-
     ECO routed again
-17  tower-top groups spread,  c6e55da  global route   -1.68    -48.4     \-       0        \-    \-
+17  tower-top groups spread,   c6e55da  global route   -1.68    -48.4     \-       0        \-    \-
     ECO routed again
-17  tower-top groups spread,  c6e55da  detailed route -2.97    \-        -0.055   \-       0     \-
+17  tower-top groups spread,   c6e55da  detailed route -2.97    \-        -0.055   \-       0     \-
     ECO routed again
-17  tower-top groups spread,  c6e55da  ECO            -1.07    -9.28     -0.023   \-       0     \-
+17  tower-top groups spread,   c6e55da  ECO            -1.07    -9.28     -0.023   \-       0     \-
     ECO routed again
-17n as 17, clock tree's       7d451e6  global route   -1.53    -14.65    \-       0        \-    \-
+17n as 17, clock tree's        7d451e6  global route   -1.53    -14.65    \-       0        \-    \-
     non-default rule
-17n as 17, clock tree's       7d451e6  detailed route \-       \-        \-       \-       0     \-
+17n as 17, clock tree's        7d451e6  detailed route \-       \-        \-       \-       0     \-
     non-default rule
 === ========================== ======== ============== ======== ========= ======== ======== ===== ===========
 
