@@ -62,9 +62,11 @@ ECO stage. The misses::
 
 Setup at typical is met (run 15: -1.09 ns), and setup at slow is 6.4 ns better than run 15's. Antenna and
 LVS pass. IR drop passes, read at the feed points of this grid: worst 0.46 mV (0.04%) on VDD and
-0.64 mV (0.05%) on VSS; its pending row is removed. The kit's DRC deck was still running 75 minutes after the
-sign-off run began, when this record was written; its result, the post-route scripts that ``make
-signoff`` runs after it and ``runs/signoff.csv`` (which still holds run 15's figures) are not in this record.
+0.64 mV (0.05%) on VSS; its pending row is removed. The kit's DRC deck (80 minutes) finds 34,267 M2.d, 4,389 M3.d and
+2,122 M4.d minimum-area markers and 2 M2.b spacing markers, at (1166.50, 428.17) and (1356.58, 769.25) um.
+The verdict is ``SIGNOFF FAIL``: routing and DRC failed beyond the pending list, and IR drop on its
+pending row, which is removed. ``runs/signoff.csv`` holds this run's figures. The post-route scripts
+that ``make signoff`` runs after the sign-off run had not ended when this record was written.
 
 The minimum-area markers come from the ECO stage itself: it wrote its database after its closing
 extraction, and extraction orders every wire into branches and drops the detailed router's patches. On

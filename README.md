@@ -24,9 +24,8 @@ before the ECO misses setup by 2.97 ns (run 15: 6.73 ns), and the ECO, which now
 again from its global routes, brings sign-off to setup -1.61 ns at slow (typical and fast met) and hold
 -0.005 ns at fast. Antenna, LVS and IR drop pass. Slew, capacitance, one clock root's fanout and the clock
 pin slew limit are still missed, and the ECO wrote its database after an extraction that strips the
-detailed router's patches, so sign-off found 9,732 minimum-area markers; that is fixed in commit 51a780a,
-which has not run yet. The kit's DRC deck was still running when this was written. Release 1.0 is not
-made. Every open item is in
+detailed router's patches, so sign-off found 9,732 minimum-area markers in routing and 40,778 in the kit's DRC deck; that is fixed in
+commit 51a780a, which has not run yet. Release 1.0 is not made. Every open item is in
 [signoff/pending](signoff/pending).
 
 ## RTL freeze
@@ -62,7 +61,7 @@ c6e55da in run 17's sign-off.
 | Outline | 2:1, 52% utilization, die at most 2,250,000 um2, core aspect 1.98 to 2.02 | core 2105.76 x 1054.62 um (1.997), die 2,246,893 um2, 52.2% at floorplan | `make check-floorplan`, run 10 |
 | Channel openings | no global-route overflow | no overflow on the clock-tree database before the repairs at global route, 4 markers after them | run 17 |
 | Macro gaps (P3) | no abutment, no marker on a macro boundary | 2 um between every pair; the kit's deck on each pair: 1,288 M2.b at 0 um, 260 NW.b at 0.5 um, none at 1 um | `scripts/macro_gap_drc.py`, [doc/spec.rst](doc/spec.rst) |
-| Routing, antennas, DRC, LVS | clean | no antenna violation and no LVS difference; 9,732 minimum-area and 5 spacing markers from the ECO's lost patches; the DRC deck had not ended when this was written | sign-off run 17 |
+| Routing, antennas, DRC, LVS | clean | no antenna violation and no LVS difference; 9,732 minimum-area and 5 spacing markers from the ECO's lost patches; DRC 40,778 minimum-area markers (M2.d, M3.d, M4.d) from the same cause and 2 M2.b | sign-off run 17 |
 | Static IR drop | at most 2% per rail | 0.04% on VDD (0.46 mV), 0.05% on VSS (0.64 mV) | sign-off run 17 |
 | RC correlation | unit R and C within 5%, path delay within 10% | R within 1.3%; C of Metal2 +24% and Metal5 -54%; 11 of 100 paths beyond 10% (largest 19.3%) | `make rc-correlation`, run 09 |
 | Stage margins | drift within each stage's margin | margins not set; setup drift -8.4 ns from placement, in the congested region | `make stage-margins`, run 09 |
