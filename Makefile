@@ -20,7 +20,7 @@ PLACED_ODB = $(CCM_RESULTS)/3_place.odb
 all: model-test reset-x reset-x-bad bench place check-floorplan check-floorplan-bad check-placed check-placed-bad scan-shift scan-shift-bad early picture
 
 # the test command of CI
-test: model-test reset-x reset-x-bad function place early check-floorplan check-floorplan-bad check-placed check-placed-bad scan-shift scan-shift-bad
+test: model-test reset-x reset-x-bad function place early check-floorplan check-floorplan-bad check-placed check-placed-bad scan-shift scan-shift-bad clock-ndr-bad
 
 function:
 	signoff run signoff/ccm.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/function

@@ -79,13 +79,16 @@ their halos (``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y`` of ``flow/config.mk
 The clock gate ``sg13g2_slgcp_1`` is barred although the RTL uses it. The wrapper ``ccm_clock_gate``
 instantiates it by name, and the list only keeps synthesis and the repairs from choosing or resizing it.
 
-The clock tree step's arguments are written out in full in ``flow/config.mk`` (``CTS_ARGS``), so that
-the tree is built without the tree builder's default non-default rule (``-apply_ndr none``). That default
-gives the upper half of every tree's levels double spacing, 226 nets in this block, since each clock
-gate's subtree counts its own levels. While global route keeps overflow, the router takes the rule off
-one clock net per thirty rounds of rip-up (``GRT-0273``), and on the towers floorplan it never ended
-(run 10). This is a setting of the block, not of the set-up: a block that routes without overflow sets
-``-apply_ndr`` back and checks that every clock net keeps its rule through global route.
+The clock tree step's arguments are written out in full in ``flow/config.mk`` (``CTS_ARGS``). The tree
+builder's default non-default rule (double spacing) is kept: it gives the upper half of every tree's
+levels the rule, about 220 nets in this block, since each clock gate's subtree counts its own levels.
+While global route keeps overflow, the router takes the rule off one clock net per thirty rounds of
+rip-up (``GRT-0273``); on the first floorplan that step never ended (run 10), and the block was built
+with ``-apply_ndr none`` until the towers floorplan routed without overflow (trial 17n, runs/17: 222
+nets with the rule, no overflow, no ``GRT-0273``). ``make clock-ndr`` reads the global-route log and
+fails when a net lost its rule or the router took one off; ``make signoff`` runs it. A new block keeps
+the rule and this check; it turns the rule off only on a floorplan that still overflows, and says so
+in its pending list.
 
 After detailed routing, the ECO stage (``flow/eco.tcl``) repairs slack, slew and capacitance on
 extracted parasitics, gives the changed nets new global routes, then takes out every signal wire and

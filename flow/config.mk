@@ -61,12 +61,14 @@ export CCM_SCAN_HCLK_CHAIN = 8
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 # The tree builder gives a non-default rule (double spacing) to the upper half of every tree's
-# levels by default, 226 nets here since each clock gate's subtree counts its own levels. While
-# global route keeps overflow, the router then takes the rule off one clock net per thirty rounds
-# of rip-up (GRT-0273) and the step never ends (run 10). Until the floorplan routes without
-# overflow the tree is built without the rule; the pending list keeps the rule open.
+# levels, about 220 nets here since each clock gate's subtree counts its own levels. On the first
+# floorplan, whose global route kept overflow, the router took the rule off one clock net per thirty
+# rounds of rip-up (GRT-0273) and never ended (run 10), so the rule was off until the towers
+# floorplan routed without overflow. Trial 17n (runs/17) built the tree with the rule on that
+# floorplan: 222 clock nets with it, global route with no overflow and no GRT-0273, detailed route
+# to no violation. The rule is on.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
-  -sink_clustering_size $(CTS_CLUSTER_SIZE) -buf_list {$(CTS_BUF_LIST)} -apply_ndr none
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL = $(CCM_FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(CCM_FLOW_DIR)/post_cts.tcl
 

@@ -10,6 +10,19 @@ source $::env(CCM_FLOW_DIR)/plan.tcl
 set ::clock_tree_built 1
 source $::env(CCM_SDC_FILE)
 
+# nets that the clock tree gave a non-default rule; scripts/clock_ndr_check.py reads the two
+# counts and the names of nets that lost it from this log
+proc ccm_ndr_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+set ndr_before [ccm_ndr_nets]
+
 pin_access
 set congestion $::env(REPORTS_DIR)/congestion.rpt
 file delete -force $congestion
@@ -59,6 +72,14 @@ set branches [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getIns
 puts "global route: $branches SRAM net branch buffers after the repairs"
 
 report_metrics 5 "global route"
+
+set ndr_after [ccm_ndr_nets]
+foreach name $ndr_before {
+  if {[lsearch -exact $ndr_after $name] < 0} {
+    puts "clock NDR: lost on $name"
+  }
+}
+puts "clock NDR: [llength $ndr_before] nets with a non-default rule before global route, [llength $ndr_after] after"
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

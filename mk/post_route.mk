@@ -106,3 +106,19 @@ stage-margins-bad:
 	  fi; \
 	done; \
 	exit $$failed
+
+# every net that the clock tree gave a non-default rule keeps it through global route and its
+# repairs (the log of flow/global_route.tcl), and the router takes none off (GRT-0273)
+CCM_GROUTE_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/ccm/$(FLOW_VARIANT)/5_1_grt.log
+.PHONY: clock-ndr clock-ndr-bad
+clock-ndr: groute
+	python3 $(CCM_ROOT)/scripts/clock_ndr_check.py $(CCM_GROUTE_LOG)
+
+# the check must fail a log with a rule lost and a log with no rule at all
+clock-ndr-bad:
+	@set +e; failed=0; \
+	for name in clock_ndr_bad clock_ndr_bad_none; do \
+	  python3 $(CCM_ROOT)/scripts/clock_ndr_check.py $(CCM_ROOT)/tests/cases/$$name.log; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "clock-ndr-bad: $$name failed as it must"; \
+	  else echo "clock-ndr-bad: $$name did not fail as expected (exit $$status)"; failed=1; fi; \
+	done; exit $$failed
