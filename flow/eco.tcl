@@ -81,9 +81,11 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   global_route -start_incremental
   repair_design_helper
-  # no margin: these are the extracted figures that sign-off's own extraction is compared with
+  # Setup is repaired to the extracted figures themselves. Hold gets a margin, because the
+  # detailed route after the repairs moves hold slack: in run 17 the ECO's hold repair was
+  # followed by -0.023 ns after its route on the flow's extraction and -0.005 ns at sign-off.
   set ::env(SETUP_SLACK_MARGIN) 0.0
-  set ::env(HOLD_SLACK_MARGIN) 0.0
+  set ::env(HOLD_SLACK_MARGIN) 0.05
   repair_timing_helper
   detailed_placement
   check_placement -verbose
