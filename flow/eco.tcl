@@ -80,6 +80,11 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   global_route -start_incremental
+  # Slew and capacitance are repaired 20% inside their limits, because the detailed route
+  # after the repairs changes the nets: in run 17 the ECO repaired 154 nets to their limits,
+  # and after its route 75 slew and 72 capacitance violations were left.
+  set ::env(SLEW_MARGIN) 20
+  set ::env(CAP_MARGIN) 20
   repair_design_helper
   # Setup is repaired to the extracted figures themselves. Hold gets a margin, because the
   # detailed route after the repairs moves hold slack: in run 17 the ECO's hold repair was
