@@ -90,6 +90,13 @@ fails when a net lost its rule or the router took one off; ``make signoff`` runs
 the rule and this check; it turns the rule off only on a floorplan that still overflows, and says so
 in its pending list.
 
+After the tree is built, ``flow/post_cts.tcl`` splits every clock net that drives more than the kit's
+fanout limit of 8. Where a tree covers a small area, the tree builder places no buffer at its upper H-tree
+levels and the root drives every buffer of the lowest level (the ``hclk`` register tree's root drove 16
+in runs 17 and 18). The loads are split into groups of at most 8 along the net's longer extent, and each
+group gets a buffer at its centre with the net's rule, so that every load gains the same stage. A new
+block keeps this step.
+
 After detailed routing, the ECO stage (``flow/eco.tcl``) repairs slack, slew and capacitance on
 extracted parasitics, gives the changed nets new global routes, then takes out every signal wire and
 routes the block again in detail from the global routes, with the route stage's antenna rounds. Routing

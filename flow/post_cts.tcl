@@ -6,6 +6,84 @@ source $::env(CCM_SDC_FILE)
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
+
+# Clock nets over the kit's fanout limit of 8
+# Where a tree covers a small area, the tree builder places no buffer at its upper H-tree
+# levels, and the root drives every buffer of the lowest level: the hclk register tree's root
+# drove 16 in runs 17 and 18. Each such net's loads are split into groups of at most 8 along
+# the net's longer extent, and each group gets a buffer of the driver's kind at its centre,
+# with the net's rule (a buffer of the driver's kind; sg13g2_buf_8 behind an inverter or a clock
+# gate). Every load gains the same one stage, so the tree stays balanced.
+proc ccm_split_clock_nets {ports} {
+  set block [ord::get_db_block]
+  set nets [lmap port $ports {[$block findBTerm $port] getNet}]
+  set split 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set loads [ccm_loads $net]
+    foreach inst $loads {
+      if {[ccm_is_buffer $inst] || [ccm_is_clock_gate $inst]} {
+        set output [ccm_output $inst]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+    set driver [ccm_net_driver $net]
+    if {[llength $loads] <= 8 || $driver eq "NULL" || [$driver getInst] eq "NULL"} {
+      continue
+    }
+    # a buffer of the driver's kind, or the largest clock buffer behind an inverter or a gate
+    set master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+      set master [[ord::get_db] findMaster sg13g2_buf_8]
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend points [list $iterm {*}[ccm_iterm_center $iterm]]
+      }
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -real -index $axis $points]
+    set groups [expr {([llength $points] + 7) / 8}]
+    if {$groups > 8} {
+      utl::error FLW 83 "clock net [$net getName] has [llength $points] loads, more than one stage can split"
+    }
+    set size [expr {([llength $points] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $points [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set name ccm_clock_split_[$net getId]_$group
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block $name]
+      $branch setSigType CLOCK
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $branch setNonDefaultRule [$net getNonDefaultRule]
+      }
+      set x 0.0
+      set y 0.0
+      foreach member $members {
+        lassign $member iterm member_x member_y
+        $iterm disconnect
+        $iterm connect $branch
+        set x [expr {$x + $member_x / [llength $members]}]
+        set y [expr {$y + $member_y / [llength $members]}]
+      }
+      $buffer setLocation [ccm_dbu $x] [ccm_dbu $y]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm X] connect $branch
+      [$buffer findITerm A] connect $net
+    }
+    puts "clock net [$net getName]: [llength $points] loads split into $groups groups"
+    incr split
+  }
+  return $split
+}
+puts "clock nets over the fanout limit: [ccm_split_clock_nets {clk hclk}] split"
+estimate_parasitics -placement
+
 set ::ccm_taps [ccm_free_tree_buffers clk]
 
 # Free tree nets for a clock pin at (x, y), best first for the wanted arrival, given the
