@@ -472,8 +472,14 @@ clk to hclk and back, rst_n          at most one core period (8.695 ns) of data 
 ==================================== ==========================================================
 
 The SRAM read data is registered next to the pins with no logic between. The SRAM clock pins are clocked
-ahead of their driving and capturing registers by a designed offset of about 0.7 ns at slow (about 0.4 ns at
-fast). With the 0.39 ns clock-to-output of a neighbouring scan flip-flop this meets the data and mask hold
+ahead of their driving and capturing registers by a designed offset of about 0.7 ns at slow
+(``CCM_SRAM_CLOCK_LEAD_NS`` in ``flow/config.mk``). The offset is a difference of clock-tree delay, so at
+fast it shrinks with the tree's delays: the mean ``clk`` arrival at the registers is 0.863 ns at fast against
+1.970 ns at slow (0.44 times), and the eight SRAMs lead by 0.66 to 0.83 ns at slow and 0.29 to 0.36 ns at
+fast (clock-tree report of runs 17 and 18, ``4_cts_clock.txt``). The plan's earlier figure of about 0.4 ns at
+fast did not follow from 0.7 ns at slow; about 0.3 ns at fast is the figure, and SRAM input hold at fast is
+met with it (0.058 ns of slack or more on every SRAM's inputs at the tree in runs 17 and 18). With
+the 0.39 ns clock-to-output of a neighbouring scan flip-flop this meets the data and mask hold
 of about 1.0 ns at slow without delay cells, and gives the same time back to the read path. Address and data
 setup is negative, but ``A_MEN``, ``A_WEN`` and ``A_REN`` need up to 0.85 ns of setup, so those paths are
 budgeted with the offset and that setup.
