@@ -85,8 +85,10 @@ levels the rule, about 220 nets in this block, since each clock gate's subtree c
 While global route keeps overflow, the router takes the rule off one clock net per thirty rounds of
 rip-up (``GRT-0273``); on the first floorplan that step never ended (run 10), and the block was built
 with ``-apply_ndr none`` until the towers floorplan routed without overflow (trial 17n, runs/17: 222
-nets with the rule, no overflow, no ``GRT-0273``). ``make clock-ndr`` reads the global-route log and
-fails when a net lost its rule or the router took one off; ``make signoff`` runs it. A new block keeps
+nets with the rule, no overflow, no ``GRT-0273``). ``make clock-ndr`` reads the logs of the global-route
+stage and of the ECO, and fails when a net lost its rule or the router took one off in either; ``make
+signoff`` runs it. In run 18 the global-route stage kept all 222 rules, and the ECO's incremental global
+route, which allows congestion, took the rule off two clock nets (``GRT-0273``). A new block keeps
 the rule and this check; it turns the rule off only on a floorplan that still overflows, and says so
 in its pending list.
 

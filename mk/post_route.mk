@@ -108,17 +108,21 @@ stage-margins-bad:
 	exit $$failed
 
 # every net that the clock tree gave a non-default rule keeps it through global route and its
-# repairs (the log of flow/global_route.tcl), and the router takes none off (GRT-0273)
+# repairs (the log of flow/global_route.tcl), and the router takes none off (GRT-0273) there or
+# in the ECO's incremental global route
 CCM_GROUTE_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/ccm/$(FLOW_VARIANT)/5_1_grt.log
+CCM_ECO_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/ccm/$(FLOW_VARIANT)/5_2_eco.log
 .PHONY: clock-ndr clock-ndr-bad
-clock-ndr: groute
-	python3 $(CCM_ROOT)/scripts/clock_ndr_check.py $(CCM_GROUTE_LOG)
+clock-ndr: eco
+	python3 $(CCM_ROOT)/scripts/clock_ndr_check.py $(CCM_GROUTE_LOG) $(CCM_ECO_LOG)
 
-# the check must fail a log with a rule lost and a log with no rule at all
+# the check must fail a log with a rule lost, a log with no rule at all, and a good global-route
+# log followed by an ECO log in which the router took a rule off
 clock-ndr-bad:
 	@set +e; failed=0; \
-	for name in clock_ndr_bad clock_ndr_bad_none; do \
-	  python3 $(CCM_ROOT)/scripts/clock_ndr_check.py $(CCM_ROOT)/tests/cases/$$name.log; status=$$?; \
+	for name in clock_ndr_bad clock_ndr_bad_none clock_ndr_good:clock_ndr_bad_eco; do \
+	  logs=$$(echo $$name | tr ':' ' '); \
+	  python3 $(CCM_ROOT)/scripts/clock_ndr_check.py $$(for log in $$logs; do echo $(CCM_ROOT)/tests/cases/$$log.log; done); status=$$?; \
 	  if [ $$status -eq 1 ]; then echo "clock-ndr-bad: $$name failed as it must"; \
 	  else echo "clock-ndr-bad: $$name did not fail as expected (exit $$status)"; failed=1; fi; \
 	done; exit $$failed

@@ -2,8 +2,9 @@
 """Clock non-default rule through global route.
 
 Reads the global-route log of flow/global_route.tcl and passes only when the clock tree gave
-its rule to at least one net, every such net still has it after the repairs, and the router
-never took a rule off a net (GRT-0273). A missing log or count line fails.
+its rule to at least one net and every such net still has it after the repairs. The logs of
+the later stages that route globally again (the ECO's incremental route) are read too: in none
+of them may the router take a rule off a net (GRT-0273). A missing log or count line fails.
 """
 import re
 import sys
@@ -11,9 +12,21 @@ import sys
 COUNT = re.compile(r"^clock NDR: (\d+) nets with a non-default rule before global route, (\d+) after$")
 
 
-def check(path):
+def read_lines(path):
+    with open(path, encoding="utf-8", errors="replace") as handle:
+        return handle.read().splitlines()
+
+
+def removals(path, lines):
+    found = [line for line in lines if "GRT-0273" in line]
+    if found:
+        return [f"{len(found)} GRT-0273 lines in {path} (rule taken off by the router)"]
+    return []
+
+
+def check(path, later):
     try:
-        lines = open(path, encoding="utf-8", errors="replace").read().splitlines()
+        lines = read_lines(path)
     except OSError as error:
         return [f"cannot read {path}: {error}"]
     problems = []
@@ -30,19 +43,23 @@ def check(path):
     lost = [line.split("lost on ", 1)[1] for line in lines if line.startswith("clock NDR: lost on ")]
     if lost:
         problems.append(f"rule lost on {len(lost)} nets: {' '.join(lost[:10])}")
-    removed = [line for line in lines if "GRT-0273" in line]
-    if removed:
-        problems.append(f"{len(removed)} GRT-0273 lines (rule taken off by the router)")
+    problems += removals(path, lines)
+    for other in later:
+        try:
+            problems += removals(other, read_lines(other))
+        except OSError as error:
+            problems.append(f"cannot read {other}: {error}")
     if counts and not problems:
-        print(f"clock_ndr: {counts[0].group(1)} clock nets keep their non-default rule through global route")
+        after = " and no later global route took one off" if later else ""
+        print(f"clock_ndr: {counts[0].group(1)} clock nets keep their non-default rule through global route{after}")
     return problems
 
 
 def main():
-    if len(sys.argv) != 2:
-        print("usage: clock_ndr_check.py GLOBAL_ROUTE_LOG")
+    if len(sys.argv) < 2:
+        print("usage: clock_ndr_check.py GLOBAL_ROUTE_LOG [LATER_STAGE_LOG...]")
         return 2
-    problems = check(sys.argv[1])
+    problems = check(sys.argv[1], sys.argv[2:])
     if problems:
         print("clock_ndr: FAIL (" + "; ".join(problems) + ")")
         return 1

@@ -91,7 +91,7 @@ the hand-off views. It takes about three and a half hours on 8 threads (run 17) 
 | `make reset-x`, `make reset-x-bad` | four-state simulation in Icarus: no control output unknown after reset, and the same failing on faulty copies |
 | `make scan-shift`, `make scan-shift-bad` | a shift through all nine chains of the placed netlist, and the same failing on a broken chain |
 | `make rc-correlation`, `make rc-correlation-bad` | unit R and C by layer and the 100 worst setup paths, estimate against extraction, and the same failing on a wrong layer RC |
-| `make clock-ndr`, `make clock-ndr-bad` | every clock net keeps the clock tree's non-default rule through global route (log of `flow/global_route.tcl`), and the same failing on a lost rule and on no rule |
+| `make clock-ndr`, `make clock-ndr-bad` | every clock net keeps the clock tree's non-default rule through global route (log of `flow/global_route.tcl`) and the ECO's incremental global route (no `GRT-0273`), and the same failing on a lost rule, on no rule and on an ECO log with a rule taken off |
 | `make clock-report`, `make clock-report-bad` | skew and insertion delay by clock and corner on extracted parasitics, and the same failing on cut clock pins |
 | `make stage-margins`, `make stage-margins-bad` | drift of each stage's slack to sign-off against `flow/stage_margins.toml`, and the same failing on a bad case |
 | `make routed-timing` | the clock tree stage's slack and SRAM pin report (R11) on the routed block with sign-off's parasitics |
