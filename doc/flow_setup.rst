@@ -171,22 +171,27 @@ TopMetal1 126       10.0 x 5.0         3.0           4.9
 RC table
 --------
 
-``setRC.tcl`` gives the estimates before extraction. The wire resistance is the extraction rules' own at
-minimum width, so that estimates and extraction share it. The capacitance of Metal2 to Metal5 is the
-platform's correlation. Metal1, which the platform leaves at a placeholder of 1e-10, takes the technology
+``setRC.tcl`` gives the estimates before extraction. Metal2 to Metal5 take the unit R and C of
+``flow/setup/layer_rc.txt``, which ``make rc-table`` fits to the extraction of a routed block; this one
+comes from the detailed-routed database of run 18 (``5_2_detail.odb``, commit 6f80cfc), before the ECO and
+without metal fill. Metal1, which the platform leaves at a placeholder of 1e-10, takes the technology
 LEF's area capacitance times the width plus both edges.
 
 ========= ================== ================= ========================================
-Layer     R (kohm/um)        C (pF/um)         Source of C
+Layer     R (kohm/um)        C (pF/um)         Source
 ========= ================== ================= ========================================
 Metal1    6.875e-4           6.8784e-5         technology LEF
-Metal2    4.4e-4             1.69121e-4        platform ``setRC.tcl``
-Metal3    4.4e-4             1.82832e-4        platform ``setRC.tcl``
-Metal4    4.4e-4             1.66454e-4        platform ``setRC.tcl``
-Metal5    4.4e-4             8.57431e-5        platform ``setRC.tcl``
+Metal2    4.46064e-4         1.39178e-4        ``layer_rc.txt``, extraction of run 18
+Metal3    4.42265e-4         1.84530e-4        ``layer_rc.txt``, extraction of run 18
+Metal4    4.36243e-4         1.71325e-4        ``layer_rc.txt``, extraction of run 18
+Metal5    4.39065e-4         1.89590e-4        ``layer_rc.txt``, extraction of run 18
 TopMetal1 1.09756e-5         1.1085e-4         technology LEF
 TopMetal2 5.50001e-6         9.006e-5          technology LEF
 ========= ================== ================= ========================================
+
+Before the table, the platform's correlation gave Metal2 to Metal5 4.4e-4 kohm/um and 1.69121e-4,
+1.82832e-4, 1.66454e-4 and 8.57431e-5 pF/um. The generator falls back to it when ``layer_rc.txt`` is
+absent.
 
 Via resistance is the technology LEF's: 20 ohm a cut on Via1 to Via4, 4 ohm on TopVia1 and 2.2 ohm on
 TopVia2. That is ten times the platform's table on Via1 to Via4. Before routing, signal wires take the
@@ -241,10 +246,11 @@ Correlation
 them to ``flow/setup/layer_rc.txt``, which the generator then takes in place of the platform's
 correlation (``--rc-table``). ``make rc-correlation`` compares the layers' unit R and C before routing with
 extraction (within 5%) and the global-route delay of the 100 worst setup paths with their extracted
-delay (within 10%). Neither has run on a routed block of the towers floorplan, which has not been routed,
-so ``layer_rc.txt`` does not exist yet and the table above is the platform's. On the first floorplan
-(``runs/09``) the unit R of every layer was within 1.3% of extraction, the capacitance of Metal2 was 24%
-high and that of Metal5 54% low, and 11 of the 100 paths were off by more than 10% (19.3% at most).
+delay (within 10%). On run 18's detailed-routed database, with the platform's correlation before the
+table, the unit R of every layer was within 1.4% of extraction, the capacitance of Metal2 was 21.5% high
+and that of Metal5 54.8% low, and 24 of the 100 paths were off by more than 10% (29.9% at most, mean
+-3.0%); the first floorplan (``runs/09``) gave 24% and 54% and 11 paths. The table fitted there is now in
+the set-up; no full pass has run with it yet, so ``make rc-correlation`` has not been seen to pass.
 
 Stage margins
 -------------
