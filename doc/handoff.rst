@@ -9,10 +9,10 @@ its log in ``build/handoff/run``. The target then runs ``make handoff-readback``
 back with the tool that will use it and keeps its logs in ``build/handoff/readback``. None of these files
 is committed.
 
-The floorplan of commit da8fc98, with two towers and a courtyard, has not yet been routed. The figures
-below come from the views that ``make handoff`` wrote from a copy of the routed database of run 09, on the
-first floorplan, with its 21,384 TopMetal2 fill shapes removed from the database and the GDS. The abstract
-of the new floorplan was written from its placed database and passed the abstract's read-back.
+The views were built by ``make handoff`` from run 18's final database, GDS and constraints (the towers
+floorplan, detailed-routed without the ECO, whose stage was stopped; ``runs/18``), into a folder of their
+own beside that run's sign-off, and every read-back step passed. The block is not signed off, so its
+timing figures will move. The port budgets below still come from run 09's models on the first floorplan.
 
 Views
 -----
@@ -131,8 +131,9 @@ outline.
 Port budgets
 ~~~~~~~~~~~~
 
-Each figure is the worst of its port group in ns, from the models of run 09's routed database. That layout
-misses setup by 6.7 ns at slow, so the figures will move. Setup and hold count from the clock edge at the
+Each figure is the worst of its port group in ns, from the models of run 09's routed database on the first
+floorplan; they were not read again from run 18's models. That layout missed setup by 6.7 ns at slow, so the
+figures will move. Setup and hold count from the clock edge at the
 block's clock port, and the clock-to-output delay (out) is read at the SDC's load of 20 fF. A negative
 setup means that data may arrive after the clock edge at the port, because the block's insertion delay
 exceeds its input path.
@@ -212,13 +213,13 @@ Views           Tool     Read and checked
                          for the log, with the clocks as the constraints leave them
 =============== ======== ===================================================================================
 
-On the run 09 copy every step passed. The GDS has the top cell ``ccm`` alone, 40 layer and datatype pairs
-and a box of 2115.36 by 1062.18 um. The abstract has 35, 33, 89 and 228 signal pins on the west, east,
-north and south edges and 42 straps for each supply net, and each model has the same 387 pins. The netlist
-has 41,113 cells and 385 port bits. Each SPEF leaves 208 drivers without parasitics, all on nets that
-nothing loads: three unused inputs (``htrans[0]``, ``hwdata[31:30]``) and the outputs of clock tree cells
-that drive nothing, its dummy loads and some delay buffers. ``check_setup`` reports ``rst_n`` without an input delay in
-functional mode, as the constraints intend.
+On run 18's views every step passed. The GDS has the top cell ``ccm`` alone, 40 layer and datatype pairs
+and a box of 2115.36 by 1062.18 um, with no shape on TopMetal2 or TopVia2: the metal fill leaves them
+empty, so the routed database itself is handed off. The abstract has 35, 33, 89 and 228 signal pins on the
+west, east, north and south edges and 42 TopMetal1 straps for each supply net. The netlist has 385 port
+bits, one for each signal pin of the abstract. Each SPEF leaves 230 drivers without parasitics, none of
+them with a load, and no net partly annotated. On run 09's copy of the first floorplan (21,384 TopMetal2
+fill shapes removed by hand) every step had passed too.
 
 The abstract written from the placed database of commit da8fc98 passed the abstract's checks with the same
 pin counts and straps.

@@ -12,21 +12,24 @@ registers are in [doc/interface.rst](doc/interface.rst), the plan's review is in
 
 ![Routed layout](doc/ccm_routed.png)
 
-The routed layout of the towers floorplan, from run 17 (flow of commit c6e55da, after the ECO): SRAMs
-dark, apply unit red, statistics blue, luma yellow, control violet, AHB slave pink, BIST green; cells
-without a unit name grey. The north row stands on the north edge, the two towers on the south edge with
-the courtyard between them. The placed layout is in [doc/ccm_placed.png](doc/ccm_placed.png).
+The routed layout of the towers floorplan, from run 18 (flow of commit 6f80cfc, detailed-routed database
+without the ECO, which was stopped): SRAMs dark, apply unit red, statistics blue, luma yellow, control
+violet, AHB slave pink, BIST green; cells without a unit name grey. The north row stands on the north edge,
+the two towers on the south edge with the courtyard between them. The placed layout is in
+[doc/ccm_placed.png](doc/ccm_placed.png).
 
-**The block is not signed off.** In run 17 ([runs/17](runs/17-tower-top-spread-eco.rst)) `make signoff` ran
-from a clean checkout through its ECO stage to `signoff` for the first time on the towers floorplan. With
-the groups at the west tower's top spread apart, global route ends without overflow, the routed block
-before the ECO misses setup by 2.97 ns (run 15: 6.73 ns), and the ECO, which now routes the whole block
-again from its global routes, brings sign-off to setup -1.61 ns at slow (typical and fast met) and hold
--0.005 ns at fast. Antenna, LVS and IR drop pass. Slew, capacitance, one clock root's fanout and the clock
-pin slew limit are still missed, and the ECO wrote its database after an extraction that strips the
-detailed router's patches, so sign-off found 9,732 minimum-area markers in routing and 40,778 in the kit's DRC deck; that is fixed in
-commit 51a780a, which has not run yet. Release 1.0 is not made. Every open item is in
-[signoff/pending](signoff/pending).
+**The block is not signed off.** Run 18 ([runs/18](runs/18-clock-rule-eco-margins.rst)) ran `make signoff`
+from a clean checkout with the clock tree's non-default rule. Global route kept the rule on all 222 clock
+nets and ended with one overflow marker; detailed routing ended with no violation. The ECO stage, now with
+hold, slew and capacitance margins, did not end: its new detailed route stopped at 68 violations after its
+16 rounds, and the stage was stopped in its antenna rounds so that sign-off could run inside the session.
+Sign-off therefore read the detailed-routed block without the ECO: routing, antenna and IR drop pass,
+hold is met at every corner, setup is met at typical and fast and misses by 4.32 ns at slow (264
+endpoints: the north and east BIST read-back buses, 103; the statistics multiply-accumulate, 45; the luma
+access path, 17); slew, capacitance, one clock root's
+fanout and the clock pin slew limit are missed. Run 17, whose ECO ended, reached setup -1.61 ns at slow.
+The hand-off views were built from run 18's final database and every one was read back. Release 1.0 is
+not made. Every open item is in [signoff/pending](signoff/pending).
 
 ## RTL freeze
 
@@ -44,29 +47,29 @@ utilization on a 2:1 rectangle (`flow/outline.tcl`, report `outline.txt` of the 
 
 ## Targets and results
 
-Layout figures come from the `signoff` run of [runs/17](runs/17-tower-top-spread-eco.rst) on the
-towers floorplan (flow of commit c6e55da, with the ECO). Figures that run 17 did not measure (SRAM clock
-offset on the routed block, RC correlation, stage margins) still come from the first floorplan's
-[runs/09](runs/09-first-full-pass.rst) and are marked so. Bench figures come from the bench of commit
-c6e55da in run 17's sign-off.
+Layout figures come from the `signoff` run of [runs/18](runs/18-clock-rule-eco-margins.rst) on the
+towers floorplan (stages to detailed routing at commit 6f80cfc, the stopped ECO and later stages at
+8a61d5b), which read the detailed-routed block without the ECO; run 17 (commit c6e55da), whose ECO ended,
+is given beside them. Figures that neither measured come from the first floorplan's
+[runs/09](runs/09-first-full-pass.rst) and are marked so. Bench figures come from run 18's sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 1 pixel per cycle | 1.0 pixel per cycle | bench `workload`, sign-off run 17 |
-| Pixel latency | at most 13 cycles, constant | 11 cycles in every run, spread 0 | bench, sign-off run 17 |
-| Core clock, 115 MHz at slow | no negative slack in `func` and `shift` at every corner | routed after the ECO: setup -1.61 ns at slow (118 endpoints), met at typical and fast; hold met at slow, -0.005 ns at fast (2 endpoints); before the ECO setup -2.97 ns; at the clock tree (placement parasitics) setup 0.059 ns and hold 0.141 / 0.050 ns; at placement with ideal clocks -1.58 ns | sign-off run 17 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 137 pins over the slew limit and 100 over the capacitance limit at slow; the clock root `clkbuf_0_hclk_regs` drives 16 against 8 | sign-off run 17 |
-| SRAM clock offset (R11) | about 0.7 ns ahead at slow and 0.4 ns at fast, SRAM hold met | at the clock tree: lead 0.66 to 0.83 ns at slow, 0.29 to 0.36 ns at fast, SRAM input hold 0.141 ns at slow and 0.058 ns at fast; on the routed block only in run 09 (first floorplan) | run 17 clock tree; `make routed-timing`, run 09 |
+| Throughput | at least 1 pixel per cycle | 1.0 pixel per cycle | bench `workload`, sign-off run 18 |
+| Pixel latency | at most 13 cycles, constant | 11 cycles in every run, spread 0 | bench, sign-off run 18 |
+| Core clock, 115 MHz at slow | no negative slack in `func` and `shift` at every corner | run 18, routed without the ECO: setup -4.32 ns at slow in `func` (264 endpoints), met at typical and fast and in `shift`; hold met at every corner; run 17, after its ECO: setup -1.61 ns at slow, hold -0.005 ns at fast; at the clock tree (placement parasitics) setup 0.059 ns and hold 0.141 / 0.050 ns; at placement with ideal clocks -1.58 ns | sign-off runs 18 and 17 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | run 18: 176 pins over the slew limit and 118 over the capacitance limit at slow (SRAM `A_DOUT` of `u_bsr` 342 fF against 64); the clock root `clkbuf_0_hclk_regs` drives 16 against 8 (split in the flow from commit 8bb9a5f, not yet in a full pass) | sign-off run 18 |
+| SRAM clock offset (R11) | about 0.7 ns ahead at slow (0.3 ns at fast, plan corrected), SRAM hold met | at the clock tree: lead 0.66 to 0.83 ns at slow, 0.29 to 0.36 ns at fast, SRAM input hold 0.141 ns at slow and 0.058 ns at fast; routed (run 18, `make clock-report`): SRAM pins at a mean of 1.428 ns against 2.244 ns for the registers at slow, 0.632 against 0.986 ns at fast; hold met at every corner in sign-off | run 18 clock tree, `make clock-report` and sign-off |
 | Size | about 31,000 cells (estimate) | 42,499 cells by sign-off's count, 33,883 logic cells without buffers, at `NUM_MATRICES` = 4, the lowest accepted; the planned size is corrected to that, since the estimate was low | sign-off run 09, [runs/01](runs/01-first-synthesis.rst) |
 | Outline | 2:1, 52% utilization, die at most 2,250,000 um2, core aspect 1.98 to 2.02 | core 2105.76 x 1054.62 um (1.997), die 2,246,893 um2, 52.2% at floorplan | `make check-floorplan`, run 10 |
-| Channel openings | no global-route overflow | no overflow on the clock-tree database before the repairs at global route, 4 markers after them | run 17 |
+| Channel openings | no global-route overflow | no overflow on the clock-tree database before the repairs at global route, 1 marker after them (run 17: 4) | run 18 |
 | Macro gaps (P3) | no abutment, no marker on a macro boundary | 2 um between every pair; the kit's deck on each pair: 1,288 M2.b at 0 um, 260 NW.b at 0.5 um, none at 1 um | `scripts/macro_gap_drc.py`, [doc/spec.rst](doc/spec.rst) |
-| Routing, antennas, DRC, LVS | clean | no antenna violation and no LVS difference; 9,732 minimum-area and 5 spacing markers from the ECO's lost patches; DRC 40,778 minimum-area markers (M2.d, M3.d, M4.d) from the same cause and 2 M2.b | sign-off run 17 |
-| Static IR drop | at most 2% per rail | 0.04% on VDD (0.46 mV), 0.05% on VSS (0.64 mV) | sign-off run 17 |
-| RC correlation | unit R and C within 5%, path delay within 10% | R within 1.3%; C of Metal2 +24% and Metal5 -54%; 11 of 100 paths beyond 10% (largest 19.3%) | `make rc-correlation`, run 09 |
+| Routing, antennas, DRC, LVS | clean | run 18: routing and antennas clean; DRC and LVS: @@ | sign-off run 18 |
+| Static IR drop | at most 2% per rail | @@ | sign-off run 18 |
+| RC correlation | unit R and C within 5%, path delay within 10% | run 18's detailed-routed block, with the platform's table: R within 1.4%; C of Metal2 +21.5% and Metal5 -54.8%; 24 of 100 paths beyond 10% (largest 29.9%); the table fitted there is in the flow from commit 26b52a1 and has not been through a pass | `make rc-correlation`'s script on run 18 |
 | Stage margins | drift within each stage's margin | margins not set; setup drift -8.4 ns from placement, in the congested region | `make stage-margins`, run 09 |
-| Bench, coverage, mutants, gates | `signoff` bars | pass, also on the synthesized and final netlists | sign-off run 17 |
-| Equivalence, crossings, constraints | `signoff` bars | pass; one crossing taken on its written reason | sign-off run 17 |
+| Bench, coverage, mutants, gates | `signoff` bars | pass, also on the synthesized and final netlists | sign-off run 18 |
+| Equivalence, crossings, constraints | `signoff` bars | pass; one crossing taken on its written reason | sign-off run 18 |
 
 ## Building
 
@@ -77,7 +80,7 @@ early sign-off run and the layout picture. `make test` is the test command, whic
 bench, mutants and coverage, the flow through placement, the early sign-off run on the placed database
 and the project's own checks of the floorplan, the placement and the scan chains. `make signoff` takes
 a clean checkout to GDS, runs the whole `signoff` and the project's own post-route scripts, and builds
-the hand-off views. It takes about three and a half hours on 8 threads (run 17) and runs outside CI.
+the hand-off views. It takes about three and a half hours on 8 threads when its ECO ends (run 17) and runs outside CI.
 
 | Target | Result |
 |---|---|
@@ -119,24 +122,28 @@ with the macro gap from a DRC run of each pair, its floorplan check with four ba
 stitching by location with the shift simulation, the designed clock trees with the SRAM clock offset, a
 complete `signoff` run of the first floorplan ([runs/09](runs/09-first-full-pass.rst)), a complete `make
 signoff` of the towers floorplan through its ECO with no overflow, antenna miss, LVS difference or IR
-miss ([runs/17](runs/17-tower-top-spread-eco.rst)), the hand-off views with their read-back by the tools
-that use them ([doc/handoff.rst](doc/handoff.rst)), coverage in CI.
+miss ([runs/17](runs/17-tower-top-spread-eco.rst)), a routed block with no routing or antenna violation
+and the clock tree's non-default rule through global route ([runs/18](runs/18-clock-rule-eco-margins.rst)),
+the hand-off views built from run 18's final database and read back by the tools that use them
+([doc/handoff.rst](doc/handoff.rst)), coverage in CI.
 
-Open, each in [signoff/pending](signoff/pending) with its figure (run 17 unless said):
+Open, each in [signoff/pending](signoff/pending) with its figure (run 18 unless said):
 
-- Setup -1.61 ns at slow on the luma unit's access path at the west tower's north-east corner, where the
-  detailed router still detours nets; hold -0.005 ns at fast on two settings paths.
-- Slew on 137 pins and capacitance on 100 at slow, the clock root `clkbuf_0_hclk_regs` with 16 loads, and
-  clock pin slew 176.9 ps at typical on 2 pins; the ECO's resizer left them.
-- 9,732 minimum-area markers, because the ECO stage wrote its database after an extraction that strips
-  the detailed router's patches; fixed in commit 51a780a, not yet run. 5 Metal2 spacing markers.
-- The clock tree is still built without its non-default rule; trial 17n routed with it without overflow
-  or detailed-route violation, and the next full pass takes it in.
+- The ECO stage did not end in run 18: with its new margins its detailed route ended 16 rounds at 68
+  violations, and it was stopped in its antenna rounds. Run 17's ECO ended and left setup -1.61 ns.
+- Setup -4.32 ns at slow without the ECO, on the BIST read-back buses, the statistics multiply-accumulate
+  and the luma access path. On the luma path, the column bit `s1_x[5]` reaches the adder through buffers
+  placed 500 to 700 um to the east, by the apply unit's fetch logic that shares the net, and a 2-pin net of
+  41 um beside `u_bsr`'s north-east corner takes a 1,231 um global route ([runs/18](runs/18-clock-rule-eco-margins.rst)).
+- Slew on 176 pins and capacitance on 118 at slow, the clock root `clkbuf_0_hclk_regs` with 16 loads (the
+  split in `flow/post_cts.tcl` has not been through a full pass; its trial's ECO stopped on `GRT-0183`),
+  and clock pin slew 178.7 ps at typical on 2 pins.
+- The ECO's incremental global route took the non-default rule off two clock nets (`make clock-ndr`
+  fails on run 18's logs); global route itself kept it on all 222.
+- The RC table fitted to run 18 is in the flow but not yet through a pass; the stage margins are not set
+  from a measured drift.
 - The placed design misses setup by 1.58 ns with ideal clocks, against the aim of 5% of the period at
   placement; the clock tree's repair closes it (0.059 ns).
-- RC correlation and the RC table, the stage margins, the routed SRAM clock offset and the hand-off views
-  are not yet measured or built on a routed block of the towers floorplan; the last correlation (first
-  floorplan) had Metal2 capacitance 24% high and Metal5 54% low.
 - Two mutant survivors that no port shows within the specification: a fetch word dropped only after a line
   shorter than 8 pixels, whose pixels the specification leaves unspecified, and a pixel counter step before
   the first start of frame, whose pixels use the default position either way.
