@@ -53,7 +53,38 @@ repairs were larger than run 17's: 58 buffers for slew and capacitance with the 
 Sign-off
 --------
 
-@@
+``signoff run signoff/ccm.toml -j 12 --record`` inside ``make signoff``, on the GDS and final database of the
+detailed-routed block without the ECO. The misses::
+
+    fail setup/func/slow_1p08V_125C: -4.317 ns, u_bist.bist_rd_sel[0]$_DFF_PN0_/Q to u_bist_north.rdata[62]$_DFF_PN0_/D; 264 of 10699 endpoints miss, by 248 ns in all
+    fail slew/func/slow_1p08V_125C: 176 pins over; worst wire12828/A 4.725 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 118 pins over; worst u_luma.u_bsr.u_macro/A_DOUT[46] 342.3 fF (at most 64)
+    fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_hclk_regs/X 16 (at most 8)
+    fail slew/func/typ_1p20V_25C: 33 pins over; worst u_luma.u_bsr.u_macro/A_BIST_BM[4] 1.402 ns (at most 0.476)
+    fail slew/func/fast_1p32V_m40C: 26 pins over; worst u_luma.u_bsr.u_macro/A_BIST_BM[4] 1.131 ns (at most 0.38)
+    fail slew/func/typ_1p20V_25C (clocks): 178.71 ps (at most 150), u_stats.u_gg.read_done$_DFF_PN0_/CLK; 2 of 4435 pins over
+    fail pending/*: nothing fails under the pending row ccm:routing: remove the row
+
+The 264 setup misses at slow in ``func`` by group of endpoints: the north BIST read-back bus 64, the east bus
+39, the statistics multiply-accumulate 45 (``a_op`` 28, ``partial`` 17), the luma access word 17, the apply
+unit's fetch and product registers 43, and smaller groups. Setup is met at typical (1.247 ns) and fast
+(3.611 ns) and in ``shift`` at every corner (5.578 ns at slow); hold is met at every corner in both modes
+(0.043 ns at slow, 0.001 ns at fast). Routing passes, with nothing under its pending row, which is removed:
+without the ECO the detailed router's database keeps its patches. Antenna, LVS and the power grid pass; IR
+drop 0.51 mV (0.04%) on VDD and 0.63 mV (0.05%) on VSS. The kit's DRC deck: @@
+
+Beside the sign-off run, on the same final database: ``make clock-report`` (into a scratch folder) passed.
+On the routed block the ``clk`` register sinks span 2.048 to 2.957 ns at slow (spread 0.909 ns, against
+0.298 ns at the clock tree) and 0.890 to 1.528 ns at fast; the SRAM clock pins average 1.428 ns against
+2.244 ns for the registers at slow (0.632 against 0.986 ns at fast). ``make handoff`` (into a scratch
+folder) built the twelve views and every read-back step passed (``doc/handoff.rst``). The correlation
+script of ``make rc-correlation`` and ``make rc-table``, run on the detailed-routed database ``5_2_detail.odb``
+with its global-route database: unit R within 1.4% on every layer, unit C of Metal2 21.5% above extraction
+and of Metal5 54.8% below it, the other layers within 2.8%; of the 100 worst setup paths, 24 beyond 10%
+(largest 29.9%, mean -3.0%). Its fitted table is
+committed as ``flow/setup/layer_rc.txt`` (commit 26b52a1). ``make clock-ndr`` of 6f80cfc passed on the
+global-route log; the version of commit 452e305, which also reads the ECO's log, fails on this run's two
+``GRT-0273`` lines.
 
 The luma access path
 --------------------
@@ -103,4 +134,18 @@ that run 18's sign-off had the machine. The split stays in the flow; its own ful
 Next
 ----
 
-@@
+- The ECO's new detailed route did not converge in its 16 rounds with this run's larger repairs (58 slew
+  and 76 hold buffers), and its incremental global route took the rule off two clock nets. Where its last violations and
+  those two nets lie was not read in this run; read them first. Clock nets must keep their rule in the
+  ECO's incremental route, or have it restored before its detailed route.
+- Setup at slow: the BIST read-back buses and the statistics multiply-accumulate lead the misses without the
+  ECO. The worst path spends 11.7 ns in eight cells after the register: ``u_bist.bist_rd_sel[0]`` drives an ``sg13g2_inv_1``
+  loaded with 469 fF (1.86 ns), then a NOR2 and a NAND2 of size 1 on 103 and 149 fF and three ``buf_1``
+  placement buffers on up to 244 fF. The repairs before routing estimated Metal5 at 0.086 fF/um against 0.190
+  fF/um in extraction, which can leave such drivers at size 1; whether it did on this path was not
+  checked. The fitted RC table (commit 26b52a1) gives the repairs the extracted figure from the next pass.
+  The luma access path has the causes found above (the shared ``s1_x`` net's buffer tree, and the
+  global-route detour beside ``u_bsr``'s north-east corner).
+- The routed ``clk`` register spread at slow is 0.909 ns against 0.298 ns at the tree: find the late sinks.
+- Run the clock-net split (trial 19) and the fitted RC table in a full pass, then set the stage margins from
+  that pass's drift.

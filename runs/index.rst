@@ -86,6 +86,20 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
     non-default rule
 17n as 17, clock tree's        7d451e6  detailed route \-       \-        \-       \-       0     \-
     non-default rule
+18  clock tree's rule, ECO     6f80cfc  placement      -1.58    -84.35    \-       \-       \-    \-
+    margins, ECO stopped
+18  clock tree's rule, ECO     6f80cfc  clock tree     0.059    0.000     0.050    \-       \-    \-
+    margins, ECO stopped
+18  clock tree's rule, ECO     6f80cfc  global route   -1.53    -14.65    \-       0        \-    \-
+    margins, ECO stopped
+18  clock tree's rule, ECO     6f80cfc  detailed route -3.21    \-        -0.015   \-       0     \-
+    margins, ECO stopped
+18  clock tree's rule, ECO     8a61d5b  sign-off       -4.32    -248      0.001    \-       @@    \-
+    margins, ECO stopped
+19  as 18, clock nets split    8bb9a5f  global route   -2.25    -23.20    \-       0        \-    \-
+    to the fanout limit
+19  as 18, clock nets split    8bb9a5f  detailed route -3.94    \-        -0.041   \-       0     \-
+    to the fanout limit
 === ========================== ======== ============== ======== ========= ======== ======== ===== ===========
 
 Records:
@@ -107,3 +121,4 @@ Records:
 - :doc:`15-routed-towers-signoff`
 - :doc:`16-density-trial`
 - :doc:`17-tower-top-spread-eco`
+- :doc:`18-clock-rule-eco-margins`

@@ -65,7 +65,7 @@ is given beside them. Figures that neither measured come from the first floorpla
 | Channel openings | no global-route overflow | no overflow on the clock-tree database before the repairs at global route, 1 marker after them (run 17: 4) | run 18 |
 | Macro gaps (P3) | no abutment, no marker on a macro boundary | 2 um between every pair; the kit's deck on each pair: 1,288 M2.b at 0 um, 260 NW.b at 0.5 um, none at 1 um | `scripts/macro_gap_drc.py`, [doc/spec.rst](doc/spec.rst) |
 | Routing, antennas, DRC, LVS | clean | run 18: routing and antennas clean; DRC and LVS: @@ | sign-off run 18 |
-| Static IR drop | at most 2% per rail | @@ | sign-off run 18 |
+| Static IR drop | at most 2% per rail | 0.04% on VDD (0.51 mV), 0.05% on VSS (0.63 mV) | sign-off run 18 |
 | RC correlation | unit R and C within 5%, path delay within 10% | run 18's detailed-routed block, with the platform's table: R within 1.4%; C of Metal2 +21.5% and Metal5 -54.8%; 24 of 100 paths beyond 10% (largest 29.9%); the table fitted there is in the flow from commit 26b52a1 and has not been through a pass | `make rc-correlation`'s script on run 18 |
 | Stage margins | drift within each stage's margin | margins not set; setup drift -8.4 ns from placement, in the congested region | `make stage-margins`, run 09 |
 | Bench, coverage, mutants, gates | `signoff` bars | pass, also on the synthesized and final netlists | sign-off run 18 |
