@@ -146,6 +146,12 @@ Next
   checked. The fitted RC table (commit 26b52a1) gives the repairs the extracted figure from the next pass.
   The luma access path has the causes found above (the shared ``s1_x`` net's buffer tree, and the
   global-route detour beside ``u_bsr``'s north-east corner).
-- The routed ``clk`` register spread at slow is 0.909 ns against 0.298 ns at the tree: find the late sinks.
+- The routed ``clk`` register spread at slow is 0.909 ns against 0.298 ns at the tree. The latest sinks
+  are ``u_gg``'s read-data registers behind its capture gate (``u_stats.u_gg.u_capture_gate``), read with
+  sign-off's slow parasitics on the final database: the tree's ``delaybuf_21_clk`` drives 566 fF into the
+  gate's net, and the gate's clock to gated clock takes 0.947 ns, so the registers' clock arrives at
+  2.97 ns after the edge (11.668 ns on the next edge). The tree was balanced on placement estimates with
+  Metal5 at half its extracted capacitance; the next pass with the fitted table shows whether that was the
+  cause.
 - Run the clock-net split (trial 19) and the fitted RC table in a full pass, then set the stage margins from
   that pass's drift.
