@@ -71,7 +71,10 @@ unit's fetch and product registers 43, and smaller groups. Setup is met at typic
 (3.611 ns) and in ``shift`` at every corner (5.578 ns at slow); hold is met at every corner in both modes
 (0.043 ns at slow, 0.001 ns at fast). Routing passes, with nothing under its pending row, which is removed:
 without the ECO the detailed router's database keeps its patches. Antenna, LVS and the power grid pass; IR
-drop 0.51 mV (0.04%) on VDD and 0.63 mV (0.05%) on VSS. The kit's DRC deck: @@
+drop 0.51 mV (0.04%) on VDD and 0.63 mV (0.05%) on VSS. The kit's DRC deck (93 minutes) finds no marker; its pending row
+is removed. Its note says that metal density was not checked. The verdict is ``SIGNOFF FAIL``: routing and
+DRC fail only on their pending rows, which had nothing left under them; slack, clocks and electrical stay
+open. ``runs/signoff.csv`` holds this run's figures.
 
 Beside the sign-off run, on the same final database: ``make clock-report`` (into a scratch folder) passed.
 On the routed block the ``clk`` register sinks span 2.048 to 2.957 ns at slow (spread 0.909 ns, against
@@ -85,6 +88,19 @@ and of Metal5 54.8% below it, the other layers within 2.8%; of the 100 worst set
 committed as ``flow/setup/layer_rc.txt`` (commit 26b52a1). ``make clock-ndr`` of 6f80cfc passed on the
 global-route log; the version of commit 452e305, which also reads the ECO's log, fails on this run's two
 ``GRT-0273`` lines.
+
+Stage margins
+-------------
+
+``scripts/stage_margins.py`` on this run's stage reports and sign-off report (by hand, after the sign-off
+run): setup at slow drifts +2.98 ns from placement, +4.38 ns from the clock tree and +2.79 ns from global
+route to sign-off without the ECO; at fast, setup drifts -0.90 ns from the clock tree; hold drifts +0.10 ns
+at slow and +0.05 ns at fast from the clock tree, and +0.05 ns at fast from global route. The margins were
+not set from these figures. Used as repair margins, as the flow uses the clock-tree and global-route
+margins, setup drifts of this size do not work: in a scratch session on this run's clock-tree database,
+``repair_timing`` with a setup margin of 1.7 ns was still at +1.116 ns against that margin after 2,390
+rounds, held on a synchroniser's first stage (``u_ahb.u_running_sync.stage1``), and was stopped. The drift
+is to be measured again on a pass with the ECO and the fitted RC table.
 
 The luma access path
 --------------------

@@ -94,7 +94,7 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
     margins, ECO stopped
 18  clock tree's rule, ECO     6f80cfc  detailed route -3.21    \-        -0.015   \-       0     \-
     margins, ECO stopped
-18  clock tree's rule, ECO     8a61d5b  sign-off       -4.32    -248      0.001    \-       @@    \-
+18  clock tree's rule, ECO     8a61d5b  sign-off       -4.32    -248      0.001    \-       0     \-
     margins, ECO stopped
 19  as 18, clock nets split    8bb9a5f  global route   -2.25    -23.20    \-       0        \-    \-
     to the fanout limit

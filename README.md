@@ -23,7 +23,8 @@ from a clean checkout with the clock tree's non-default rule. Global route kept 
 nets and ended with one overflow marker; detailed routing ended with no violation. The ECO stage, now with
 hold, slew and capacitance margins, did not end: its new detailed route stopped at 68 violations after its
 16 rounds, and the stage was stopped in its antenna rounds so that sign-off could run inside the session.
-Sign-off therefore read the detailed-routed block without the ECO: routing, antenna and IR drop pass,
+Sign-off therefore read the detailed-routed block without the ECO: routing, antenna, the kit's DRC deck,
+LVS and IR drop pass,
 hold is met at every corner, setup is met at typical and fast and misses by 4.32 ns at slow (264
 endpoints: the north and east BIST read-back buses, 103; the statistics multiply-accumulate, 45; the luma
 access path, 17); slew, capacitance, one clock root's
@@ -64,10 +65,10 @@ is given beside them. Figures that neither measured come from the first floorpla
 | Outline | 2:1, 52% utilization, die at most 2,250,000 um2, core aspect 1.98 to 2.02 | core 2105.76 x 1054.62 um (1.997), die 2,246,893 um2, 52.2% at floorplan | `make check-floorplan`, run 10 |
 | Channel openings | no global-route overflow | no overflow on the clock-tree database before the repairs at global route, 1 marker after them (run 17: 4) | run 18 |
 | Macro gaps (P3) | no abutment, no marker on a macro boundary | 2 um between every pair; the kit's deck on each pair: 1,288 M2.b at 0 um, 260 NW.b at 0.5 um, none at 1 um | `scripts/macro_gap_drc.py`, [doc/spec.rst](doc/spec.rst) |
-| Routing, antennas, DRC, LVS | clean | run 18: routing and antennas clean; DRC and LVS: @@ | sign-off run 18 |
+| Routing, antennas, DRC, LVS | clean | run 18: routing and antennas clean, the kit's DRC deck finds no marker (metal density not checked by sign-off), LVS passes | sign-off run 18 |
 | Static IR drop | at most 2% per rail | 0.04% on VDD (0.51 mV), 0.05% on VSS (0.63 mV) | sign-off run 18 |
 | RC correlation | unit R and C within 5%, path delay within 10% | run 18's detailed-routed block, with the platform's table: R within 1.4%; C of Metal2 +21.5% and Metal5 -54.8%; 24 of 100 paths beyond 10% (largest 29.9%); the table fitted there is in the flow from commit 26b52a1 and has not been through a pass | `make rc-correlation`'s script on run 18 |
-| Stage margins | drift within each stage's margin | margins not set; setup drift -8.4 ns from placement, in the congested region | `make stage-margins`, run 09 |
+| Stage margins | drift within each stage's margin | margins not set; run 18's drift to sign-off without the ECO: setup at slow +2.98 ns from placement, +4.38 ns from the clock tree, +2.79 ns from global route; hold +0.10 / +0.05 ns from the clock tree | `scripts/stage_margins.py`, run 18 |
 | Bench, coverage, mutants, gates | `signoff` bars | pass, also on the synthesized and final netlists | sign-off run 18 |
 | Equivalence, crossings, constraints | `signoff` bars | pass; one crossing taken on its written reason | sign-off run 18 |
 
@@ -122,8 +123,8 @@ with the macro gap from a DRC run of each pair, its floorplan check with four ba
 stitching by location with the shift simulation, the designed clock trees with the SRAM clock offset, a
 complete `signoff` run of the first floorplan ([runs/09](runs/09-first-full-pass.rst)), a complete `make
 signoff` of the towers floorplan through its ECO with no overflow, antenna miss, LVS difference or IR
-miss ([runs/17](runs/17-tower-top-spread-eco.rst)), a routed block with no routing or antenna violation
-and the clock tree's non-default rule through global route ([runs/18](runs/18-clock-rule-eco-margins.rst)),
+miss ([runs/17](runs/17-tower-top-spread-eco.rst)), a routed block with no routing, antenna or DRC
+marker and the clock tree's non-default rule through global route ([runs/18](runs/18-clock-rule-eco-margins.rst)),
 the hand-off views built from run 18's final database and read back by the tools that use them
 ([doc/handoff.rst](doc/handoff.rst)), coverage in CI.
 
