@@ -1,5 +1,5 @@
 Run 18: the clock tree's non-default rule and the ECO's margins, to sign-off
-==========================================================================
+============================================================================
 
 ``make -k signoff NUM_CORES=8`` from a clean checkout of commit 6f80cfc in a fresh build folder on a new
 machine, started at 20:58 UTC. Its stages from synthesis to detailed routing ran at 6f80cfc, which builds
