@@ -100,15 +100,17 @@ group gets a buffer at its centre with the net's rule, so that every load gains 
 block keeps this step.
 
 After detailed routing, the ECO stage (``flow/eco.tcl``) repairs slack, slew and capacitance on
-extracted parasitics, gives the changed nets new global routes, then takes out every signal wire and
-routes the block again in detail from the global routes, with the route stage's antenna rounds. Routing
-only the changed nets against the kept wires does not work with this router: a re-read wire that ends on
-an extended pin-access point is joined with the next path into a diagonal segment (``DRT-1010``), and
-with those wires rewritten, the first round still counted over 500,000 violations against the wires
-that extraction had reordered into branches and stripped of their patches (``runs/17``). For the same
-reason the stage writes its database before its closing extraction. A failed ECO leaves the detailed
-router's database to go on and fails ``make signoff`` at its end. It is part of the flow, not of the
-set-up; on the towers floorplan it took 83 minutes at 8 threads (run 17).
+parasitics extracted from the routed wires, locks every unchanged cell while the new and resized cells
+are legalized, gives the changed nets new global routes, and routes only those nets again in detail
+beside the kept wires, with the route stage's antenna rounds. The extraction runs in an OpenROAD process
+of its own on the same database: extraction in the ECO's own session orders every wire into branches
+and drops the router's patches, and the first round of a route beside wires so rewritten counted over
+500,000 violations (``runs/17``). Run 18's ECO instead took out every signal wire and routed the whole
+block again; that route had 68 violations left after 16 rounds, in one spot under the north row, and took
+2.5 hours. On the same database the present ECO routed 633 changed nets beside the kept wires (runs/20
+has the figures). If the detailed router stops on the kept wires, the stage falls back to the whole-block
+route. A failed ECO leaves the detailed router's database to go on and fails ``make signoff`` at its end.
+It is part of the flow, not of the set-up.
 
 Synthesis takes ``sg13g2_buf_1`` as the smallest buffer and ``sg13g2_buf_4`` with 6 fF as ABC's driver
 and load, all from the platform.

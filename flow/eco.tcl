@@ -2,17 +2,19 @@
 #
 # Timing, slew and capacitance are read on parasitics extracted from the routed wires, at the
 # slow and fast corners. What fails is repaired by the resizer with the same cell lists and
-# the same functional constraints as the earlier stages, the moved and new cells are legalized,
-# and the nets whose pins or cells changed get new global routes. Then every signal wire is
-# taken out and the block is routed again in detail from the global routes, with the antenna
-# rounds of the route stage.
+# the same functional constraints as the earlier stages. Only the new and resized cells are
+# legalized (every other cell is locked meanwhile), and only the nets whose pins or cells
+# changed lose their wires and get new global routes; the detailed router then routes those
+# nets beside the wires it left, with the antenna rounds of the route stage.
 #
-# Routing only the changed nets and keeping the other wires failed twice: a re-read routed
-# wire that ends on an extended pin-access point is joined with the next path into a diagonal
-# segment (DRT-1010, run 09's database), and with those wires rewritten, the router's first
-# round on run 15's database counted over 500,000 violations against wires that extraction
-# had reordered into branches and stripped of their patches (runs/17). A fresh detailed route
-# keeps the global routes, so the repaired timing stays close to what the repairs saw.
+# The extraction runs in an OpenROAD process of its own on the same database. Extraction in
+# this session orders every wire into branches from junctions and drops the detailed router's
+# patches: with the changed nets routed beside wires so rewritten, the router's first round
+# counted over 500,000 violations (runs/17). Taking out every signal wire and routing the whole
+# block again from its global routes avoided that, but on run 18's database that route had not
+# converged after 16 rounds (68 violations left in one spot under the north row, where global
+# route had left one overflow) and took 2.5 hours. That whole-block route stays as the fallback
+# when the router stops on the kept wires.
 #
 # The stage writes 5_2_route.odb from 5_2_detail.odb (the detailed router's result), so that it
 # can run again without routing the block again.
@@ -26,12 +28,23 @@ source $::env(CCM_SDC_FILE)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-proc ccm_eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
+# extraction of a database in an OpenROAD process of its own, read at the slow and fast corners
+proc ccm_eco_extract {odb name} {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  set script $::env(RESULTS_DIR)/$name.tcl
+  set f [open $script w]
+  puts $f "read_db $odb"
+  puts $f "define_process_corner -ext_model_index 0 X"
+  puts $f "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $f "write_spef $spef"
+  close $f
+  file delete -force $spef
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
+  if {![file exists $spef]} {
+    utl::error FLW 132 "eco: extraction of $odb wrote no $spef"
+  }
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+    read_spef -corner $corner $spef
   }
 }
 
@@ -66,11 +79,10 @@ if {![grt::have_routes]} {
   utl::error FLW 130 "eco: the routed database carries no global routes to route changes incrementally"
 }
 
-ccm_eco_extract 5_2_eco_before
+ccm_eco_extract $::env(RESULTS_DIR)/5_2_detail.odb 5_2_eco_before
 lassign [ccm_eco_figures before] setup hold slew capacitance
 
 if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
-  # the detailed router's database as it was: the extraction above has reordered its wires
   puts "eco: nothing to repair"
   file copy -force $::env(RESULTS_DIR)/5_2_detail.odb $::env(RESULTS_DIR)/5_2_route.odb
 } else {
@@ -92,7 +104,23 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
   set ::env(SETUP_SLACK_MARGIN) 0.0
   set ::env(HOLD_SLACK_MARGIN) 0.05
   repair_timing_helper
+
+  # Only the new and resized cells are legalized: every other placed cell is locked meanwhile,
+  # so that its wires stay as the detailed router left them.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: [llength $locked] unchanged cells locked while the new and resized cells are legalized"
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
   lassign [ccm_eco_snapshot] cells_after nets_after
 
@@ -116,14 +144,22 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
   # detailed router (the incremental route stops on it otherwise, GRT-0116)
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+  # The incremental global route takes out the wires of the nets it routes again; any changed
+  # net that still has its wire loses it here.
   set removed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  set unwired 0
+  dict for {name flag} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr removed
     }
+    incr unwired
   }
-  puts "eco: $removed signal wires taken out, the block is routed again from its global routes"
+  puts "eco: $unwired changed nets without wires ($removed taken out here), routed again beside the kept wires"
 
   # the route stage's settings and antenna rounds (the flow's detail_route.tcl)
   set arguments {}
@@ -136,7 +172,19 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
   append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   set arguments [concat [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1] $arguments]
-  detailed_route {*}$arguments
+  if {[catch {detailed_route {*}$arguments} message]} {
+    # the fallback: every signal wire out, the whole block routed again from its global routes
+    puts "eco: the detailed route beside the kept wires stopped ($message)"
+    set removed 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
+    }
+    puts "eco: $removed signal wires taken out, the block is routed again from its global routes"
+    detailed_route {*}$arguments
+  }
   set rounds 1
   if {[repair_antennas]} {
     detailed_route {*}$arguments
@@ -151,9 +199,8 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
   global_connect
-  # Written before the extraction: extraction orders every wire into branches from junctions and
-  # drops the detailed router's patches, which left 9,732 minimum-area markers at sign-off (run 17).
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-  ccm_eco_extract 5_2_eco_after
+  # the written database extracted in a process of its own, as before the repairs
+  ccm_eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_2_eco_after
   ccm_eco_figures after
 }
