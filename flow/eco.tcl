@@ -79,12 +79,14 @@ if {![grt::have_routes]} {
   utl::error FLW 130 "eco: the routed database carries no global routes to route changes incrementally"
 }
 
-# Parasitics from the global routes first, then the extracted ones over them: the resizer then
-# estimates each net that it changes from its global route. Without the estimate it took the
+# Parasitics estimated from the placement first, then the extracted ones over them: the resizer
+# then estimates each net that it changes from its pins' places. Without an estimate it took the
 # changed nets as wires without load ("EST-0027 no estimated parasitics. Using wire load
 # models"), and on run 18's database 54 slew and 32 capacitance violations were left after the
-# ECO's route.
-estimate_parasitics -global_routing
+# ECO's route. The estimate from the global routes is not used: the resizer then routes each
+# changed net again during the repairs, and on run 20's database that stopped the hold repair
+# with GRT-0232 (routing congestion too high).
+estimate_parasitics -placement
 ccm_eco_extract $::env(RESULTS_DIR)/5_2_detail.odb 5_2_eco_before
 lassign [ccm_eco_figures before] setup hold slew capacitance
 
