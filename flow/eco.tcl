@@ -5,7 +5,9 @@
 # the same functional constraints as the earlier stages. Only the new and resized cells are
 # legalized (every other cell is locked meanwhile), and only the nets whose pins or cells
 # changed lose their wires and get new global routes; the detailed router then routes those
-# nets beside the wires it left, with the antenna rounds of the route stage.
+# nets beside the wires it left, with the antenna rounds of the route stage. Rounds follow, each
+# on the extraction of the last one's routes, until nothing is left to repair or CCM_ECO_ROUNDS
+# (2 unless set) have run.
 #
 # The extraction runs in an OpenROAD process of its own on the same database. Extraction in
 # this session orders every wire into branches from junctions and drops the detailed router's
@@ -75,30 +77,58 @@ proc ccm_eco_snapshot {} {
   return [list $cells $nets]
 }
 
+# the signal nets that the detailed router's last report names
+proc ccm_eco_violation_nets {report} {
+  set names {}
+  if {![file exists $report]} {
+    return $names
+  }
+  set f [open $report]
+  set text [read $f]
+  close $f
+  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set names $name 1
+    }
+  }
+  return [dict keys $names]
+}
+
 if {![grt::have_routes]} {
   utl::error FLW 130 "eco: the routed database carries no global routes to route changes incrementally"
 }
 
-# Parasitics estimated from the placement first, then the extracted ones over them: the resizer
-# then estimates each net that it changes from its pins' places. Without an estimate it took the
-# changed nets as wires without load ("EST-0027 no estimated parasitics. Using wire load
-# models"), and on run 18's database 54 slew and 32 capacitance violations were left after the
-# ECO's route. The estimate from the global routes is not used: the resizer then routes each
-# changed net again during the repairs, and on run 20's database that stopped the hold repair
-# with GRT-0232 (routing congestion too high).
-estimate_parasitics -placement
+# No parasitics are estimated here. On run 18's database a first round with placement estimates
+# under the extracted parasitics ended at -1.287 ns after its route, against -0.201 ns without
+# (runs/20); its worst path was the north BIST read-back select, whose nets of up to 397 fF the
+# resizer had left on small drivers, as if it had read them from the estimate (not read in the
+# resizer's source). Estimates from the global routes stopped run 20's hold repair with GRT-0232,
+# since the resizer then routes each changed net again. Without an estimate the resizer counts a
+# new buffer's nets as wires without load ("EST-0027"), which the next round's extraction corrects.
 ccm_eco_extract $::env(RESULTS_DIR)/5_2_detail.odb 5_2_eco_before
 lassign [ccm_eco_figures before] setup hold slew capacitance
 
-if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
-  puts "eco: nothing to repair"
-  file copy -force $::env(RESULTS_DIR)/5_2_detail.odb $::env(RESULTS_DIR)/5_2_route.odb
-} else {
+# the route stage's settings and antenna rounds (the flow's detail_route.tcl)
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+set arguments [concat [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1] $arguments]
+# The route beside the kept wires gets 32 rounds: its rounds take one to two minutes at 8
+# threads, and in run 20 its 16 rounds ended at one short. The whole-block fallback keeps the
+# route stage's limit.
+set kept_rounds 32
+
+# one round: repairs on the parasitics read last, legalization of the new and resized cells,
+# and the detailed route of the changed nets
+proc ccm_eco_round {round arguments kept_rounds} {
+  set block [ord::get_db_block]
   lassign [ccm_eco_snapshot] cells_before nets_before
-  set_dont_use $::env(DONT_USE_CELLS)
-  set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   global_route -start_incremental
   # Slew and capacitance are repaired 20% inside their limits, because the detailed route
   # after the repairs changes the nets: in run 17 the ECO repaired 154 nets to their limits,
@@ -124,7 +154,7 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
       lappend locked $inst
     }
   }
-  puts "eco: [llength $locked] unchanged cells locked while the new and resized cells are legalized"
+  puts "eco round $round: [llength $locked] unchanged cells locked while the new and resized cells are legalized"
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -147,10 +177,11 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
       }
     }
   }
-  puts "eco: [dict size $touched] nets changed by the repairs"
+  puts "eco round $round: [dict size $touched] nets changed by the repairs"
   # congestion left by global route stays allowed here, so that the changes still reach the
   # detailed router (the incremental route stops on it otherwise, GRT-0116)
-  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
 
   # The incremental global route takes out the wires of the nets it routes again; any changed
   # net that still has its wire loses it here.
@@ -167,22 +198,13 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
     }
     incr unwired
   }
-  puts "eco: $unwired changed nets without wires ($removed taken out here), routed again beside the kept wires"
+  puts "eco round $round: $unwired changed nets without wires ($removed taken out here), routed again beside the kept wires"
 
-  # the route stage's settings and antenna rounds (the flow's detail_route.tcl)
-  set arguments {}
-  append_env_var arguments dbProcessNode -db_process_node 1
-  append_env_var arguments OR_SEED -or_seed 1
-  append_env_var arguments OR_K -or_k 1
-  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  set arguments [concat [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1] $arguments]
-  if {[catch {detailed_route {*}$arguments} message]} {
+  set kept [concat $arguments [list -droute_end_iter $kept_rounds]]
+  set arguments [concat $arguments [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]]
+  if {[catch {detailed_route {*}$kept} message]} {
     # the fallback: every signal wire out, the whole block routed again from its global routes
-    puts "eco: the detailed route beside the kept wires stopped ($message)"
+    puts "eco round $round: the detailed route beside the kept wires stopped ($message)"
     set removed 0
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -190,25 +212,65 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
         incr removed
       }
     }
-    puts "eco: $removed signal wires taken out, the block is routed again from its global routes"
+    puts "eco round $round: $removed signal wires taken out, the block is routed again from its global routes"
     detailed_route {*}$arguments
   }
+  # Antenna rounds, four at most: their diodes and jumpers change few nets, which are routed
+  # beside the rest. Run 20's ECO ended its two rounds with one net over the ratio (214 against
+  # 200 at sign-off).
   set rounds 1
   if {[repair_antennas]} {
-    detailed_route {*}$arguments
+    detailed_route {*}$kept
   }
-  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  while {[check_antennas] && $rounds < 4} {
     repair_antennas
-    detailed_route {*}$arguments
+    detailed_route {*}$kept
     incr rounds
   }
-  if {![design_is_routed]} {
-    utl::error FLW 131 "eco: nets left unrouted after the ECO route"
+  # The last violations: the signal nets that the router's report names lose their wires and are
+  # routed again beside the rest, at most twice. In run 20 the ECO's route ended at two shorts on
+  # one net, u_bist_west.picked[11], against VDD and a neighbour, unchanged over its last rounds.
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set names [ccm_eco_violation_nets $::env(REPORTS_DIR)/5_2_eco_drc.rpt]
+    if {[llength $names] == 0} {
+      break
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco round $round: [llength $names] nets with violations left routed again ($pass)"
+    detailed_route {*}$kept
   }
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-  global_connect
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-  # the written database extracted in a process of its own, as before the repairs
-  ccm_eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_2_eco_after
-  ccm_eco_figures after
+  if {![design_is_routed]} {
+    utl::error FLW 131 "eco: nets left unrouted after round $round's route"
+  }
+}
+
+# Rounds until nothing is left to repair, at most CCM_ECO_ROUNDS. A second round repairs on the
+# extraction of the first round's routes: on run 18's database a second round changed 50 nets
+# and took setup from -0.201 to -0.142 ns, routed to no violation.
+if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
+  puts "eco: nothing to repair"
+  file copy -force $::env(RESULTS_DIR)/5_2_detail.odb $::env(RESULTS_DIR)/5_2_route.odb
+} else {
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set last [expr {[info exists ::env(CCM_ECO_ROUNDS)] ? $::env(CCM_ECO_ROUNDS) : 2}]
+  for {set round 1} {$round <= $last} {incr round} {
+    ccm_eco_round $round $arguments $kept_rounds
+    check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+    global_connect
+    orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+    # the written database extracted in a process of its own, as before the repairs
+    ccm_eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_2_eco_round$round
+    lassign [ccm_eco_figures "after round $round"] setup hold slew capacitance
+    if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
+      break
+    }
+  }
 }
