@@ -6,6 +6,13 @@ CCM_GRT_SDC ?= $(CCM_RESULTS)/5_1_grt.sdc
 CCM_ROUTED_ODB ?= $(CCM_RESULTS)/6_final.odb
 CCM_ROUTED_SDC ?= $(CCM_RESULTS)/6_final.sdc
 
+# The RC targets read the detailed-routed database before the ECO, whose cells and nets are
+# those of global route. After the ECO, 23 of run 20's 100 worst paths no longer existed and the
+# repaired ones had become faster, so the comparison measured the ECO and not the estimate.
+CCM_RC_ODB ?= $(CCM_RESULTS)/5_2_detail.odb
+CCM_RC_FILES = CCM_CHECK_GRT_ODB=$(abspath $(CCM_GRT_ODB)) CCM_CHECK_GRT_SDC=$(abspath $(CCM_GRT_SDC)) \
+  CCM_CHECK_ODB=$(abspath $(CCM_RC_ODB)) CCM_CHECK_SDC=$(abspath $(CCM_GRT_SDC))
+
 # Each openroad session runs through the flow's own set-up (corners, libraries, layer RC) on
 # two threads, and is stopped after an hour, since a crash can leave it hanging. The sessions
 # get their files under names of their own, because a setting on make's command line also
@@ -19,9 +26,9 @@ CCM_CHECK_FILES = CCM_CHECK_GRT_ODB=$(abspath $(CCM_GRT_ODB)) CCM_CHECK_GRT_SDC=
 # unit R and C by layer and the delay of the 100 worst setup paths, estimate against extraction
 rc-correlation: $(CCM_ROUTED_STAGE)
 	@mkdir -p $(CCM_CHECK_OUT)/rc
-	$(CCM_CHECK_FILES) CCM_CHECK_DIR=$(CCM_CHECK_OUT)/rc CCM_RC_STEP=estimate \
+	$(CCM_RC_FILES) CCM_CHECK_DIR=$(CCM_CHECK_OUT)/rc CCM_RC_STEP=estimate \
 	  $(CCM_CHECK_RUN) RUN_SCRIPT=$(CCM_ROOT)/scripts/rc_correlation.tcl RUN_LOG_NAME_STEM=rc_estimate
-	$(CCM_CHECK_FILES) CCM_CHECK_DIR=$(CCM_CHECK_OUT)/rc \
+	$(CCM_RC_FILES) CCM_CHECK_DIR=$(CCM_CHECK_OUT)/rc \
 	  $(CCM_CHECK_RUN) RUN_SCRIPT=$(CCM_ROOT)/scripts/rc_correlation.tcl RUN_LOG_NAME_STEM=rc_correlation
 	@grep -qx 'rc_correlation: PASS' $(CCM_CHECK_OUT)/logs/rc_correlation.log
 
@@ -30,9 +37,9 @@ rc-correlation: $(CCM_ROUTED_STAGE)
 .PHONY: rc-table
 rc-table: $(CCM_ROUTED_STAGE)
 	@mkdir -p $(CCM_CHECK_OUT)/rc-table
-	$(CCM_CHECK_FILES) CCM_CHECK_DIR=$(CCM_CHECK_OUT)/rc-table CCM_RC_STEP=estimate \
+	$(CCM_RC_FILES) CCM_CHECK_DIR=$(CCM_CHECK_OUT)/rc-table CCM_RC_STEP=estimate \
 	  $(CCM_CHECK_RUN) RUN_SCRIPT=$(CCM_ROOT)/scripts/rc_correlation.tcl RUN_LOG_NAME_STEM=rc_table_estimate
-	-$(CCM_CHECK_FILES) CCM_CHECK_DIR=$(CCM_CHECK_OUT)/rc-table CCM_RC_TABLE_OUT=$(CCM_ROOT)/flow/setup/layer_rc.txt \
+	-$(CCM_RC_FILES) CCM_CHECK_DIR=$(CCM_CHECK_OUT)/rc-table CCM_RC_TABLE_OUT=$(CCM_ROOT)/flow/setup/layer_rc.txt \
 	  $(CCM_CHECK_RUN) RUN_SCRIPT=$(CCM_ROOT)/scripts/rc_correlation.tcl RUN_LOG_NAME_STEM=rc_table
 	@grep -q 'RC table written' $(CCM_CHECK_OUT)/logs/rc_table.log
 	@cat $(CCM_ROOT)/flow/setup/layer_rc.txt
@@ -40,7 +47,7 @@ rc-table: $(CCM_ROUTED_STAGE)
 # the check must fail the Metal3 capacitance when the layer RC holds it 30% high
 rc-correlation-bad: $(CCM_ROUTED_STAGE)
 	@mkdir -p $(CCM_CHECK_OUT)/rc-bad
-	@set +e; export $(CCM_CHECK_FILES) CCM_CHECK_DIR=$(CCM_CHECK_OUT)/rc-bad \
+	@set +e; export $(CCM_RC_FILES) CCM_CHECK_DIR=$(CCM_CHECK_OUT)/rc-bad \
 	  CCM_RC_LAYERS=$(CCM_ROOT)/tests/cases/rc_bad.tcl; \
 	CCM_RC_STEP=estimate $(CCM_CHECK_RUN) RUN_SCRIPT=$(CCM_ROOT)/scripts/rc_correlation.tcl \
 	  RUN_LOG_NAME_STEM=rc_bad_estimate > $(CCM_CHECK_OUT)/rc-bad/estimate.log 2>&1 \
