@@ -251,7 +251,7 @@ proc ccm_eco_round {round arguments kept_rounds} {
 
 # Rounds until nothing is left to repair, at most CCM_ECO_ROUNDS. A second round repairs on the
 # extraction of the first round's routes: on run 18's database a second round changed 50 nets
-# and took setup from -0.201 to -0.142 ns, routed to no violation.
+# and took setup from -0.201 to -0.174 ns, routed to no violation.
 if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
   puts "eco: nothing to repair"
   file copy -force $::env(RESULTS_DIR)/5_2_detail.odb $::env(RESULTS_DIR)/5_2_route.odb

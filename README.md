@@ -12,25 +12,21 @@ registers are in [doc/interface.rst](doc/interface.rst), the plan's review is in
 
 ![Routed layout](doc/ccm_routed.png)
 
-The routed layout of the towers floorplan, from run 18 (flow of commit 6f80cfc, detailed-routed database
-without the ECO, which was stopped): SRAMs dark, apply unit red, statistics blue, luma yellow, control
-violet, AHB slave pink, BIST green; cells without a unit name grey. The north row stands on the north edge,
-the two towers on the south edge with the courtyard between them. The placed layout is in
-[doc/ccm_placed.png](doc/ccm_placed.png).
+The routed layout of the towers floorplan, from run 20 (stages to detailed routing at commit 00305ee, ECO
+at 8c2c75a): SRAMs dark, apply unit red, statistics blue, luma yellow, control violet, AHB slave pink,
+BIST green; cells without a unit name grey. The north row stands on the north edge, the two towers on the
+south edge with the courtyard between them. The placed layout is in [doc/ccm_placed.png](doc/ccm_placed.png).
 
-**The block is not signed off.** Run 18 ([runs/18](runs/18-clock-rule-eco-margins.rst)) ran `make signoff`
-from a clean checkout with the clock tree's non-default rule. Global route kept the rule on all 222 clock
-nets and ended with one overflow marker; detailed routing ended with no violation. The ECO stage, now with
-hold, slew and capacitance margins, did not end: its new detailed route stopped at 68 violations after its
-16 rounds, and the stage was stopped in its antenna rounds so that sign-off could run inside the session.
-Sign-off therefore read the detailed-routed block without the ECO: routing, antenna, the kit's DRC deck,
-LVS and IR drop pass,
-hold is met at every corner, setup is met at typical and fast and misses by 4.32 ns at slow (264
-endpoints: the north and east BIST read-back buses, 103; the statistics multiply-accumulate, 45; the luma
-access path, 17); slew, capacitance, one clock root's
-fanout and the clock pin slew limit are missed. Run 17, whose ECO ended, reached setup -1.61 ns at slow.
-The hand-off views were built from run 18's final database and every one was read back. Release 1.0 is
-not made. Every open item is in [signoff/pending](signoff/pending).
+**The block is not signed off.** Run 20 ([runs/20](runs/20-eco-kept-wires.rst)) ran `make signoff` from
+a clean checkout with the RC table fitted to run 18 and the clock-net split, and with an ECO that routes
+only the nets it changes beside the kept wires. The ECO ended in 54 minutes, where run 18's whole-block
+ECO route had not converged in 2.5 hours. Sign-off of run 20: setup -2.17 ns at slow in `func` (104
+endpoints; run 18 without the ECO: -4.32 ns, 264), met at typical and fast and in `shift`; hold -0.011
+ns at fast on one SRAM input, met at slow; slew over the limit on 41 SRAM input pins at slow, capacitance
+on 22 pins, two buffers with fanout 15 on the SRAMs' bit-mask nets; one net over the antenna ratio (214
+against 200); clock pin slew 301 ps at typical on 2 pins and three port registers 0.55 ns from the mean
+arrival. Routing, LVS, IR drop and the power grid pass, and the kit's DRC deck finds no marker (metal density not checked by sign-off). The hand-off views were built from run 20's final database and every one was read back. Release 1.0 is not made. Every open
+item is in [signoff/pending](signoff/pending).
 
 ## RTL freeze
 
@@ -48,29 +44,29 @@ utilization on a 2:1 rectangle (`flow/outline.tcl`, report `outline.txt` of the 
 
 ## Targets and results
 
-Layout figures come from the `signoff` run of [runs/18](runs/18-clock-rule-eco-margins.rst) on the
-towers floorplan (stages to detailed routing at commit 6f80cfc, the stopped ECO and later stages at
-8a61d5b), which read the detailed-routed block without the ECO; run 17 (commit c6e55da), whose ECO ended,
-is given beside them. Figures that neither measured come from the first floorplan's
-[runs/09](runs/09-first-full-pass.rst) and are marked so. Bench figures come from run 18's sign-off.
+Layout figures come from the `signoff` run of [runs/20](runs/20-eco-kept-wires.rst) on the towers
+floorplan (stages to detailed routing at commit 00305ee, the ECO and later stages at 8c2c75a), with run 18
+(commit 6f80cfc, without its ECO) beside them. Figures that neither measured come from the first
+floorplan's [runs/09](runs/09-first-full-pass.rst) and are marked so. Bench figures come from run 20's
+sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 1 pixel per cycle | 1.0 pixel per cycle | bench `workload`, sign-off run 18 |
-| Pixel latency | at most 13 cycles, constant | 11 cycles in every run, spread 0 | bench, sign-off run 18 |
-| Core clock, 115 MHz at slow | no negative slack in `func` and `shift` at every corner | run 18, routed without the ECO: setup -4.32 ns at slow in `func` (264 endpoints), met at typical and fast and in `shift`; hold met at every corner; run 17, after its ECO: setup -1.61 ns at slow, hold -0.005 ns at fast; at the clock tree (placement parasitics) setup 0.059 ns and hold 0.141 / 0.050 ns; at placement with ideal clocks -1.58 ns | sign-off runs 18 and 17 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | run 18: 176 pins over the slew limit and 118 over the capacitance limit at slow (SRAM `A_DOUT` of `u_bsr` 342 fF against 64); the clock root `clkbuf_0_hclk_regs` drives 16 against 8 (split in the flow from commit 8bb9a5f, not yet in a full pass) | sign-off run 18 |
-| SRAM clock offset (R11) | about 0.7 ns ahead at slow (0.3 ns at fast, plan corrected), SRAM hold met | at the clock tree: lead 0.66 to 0.83 ns at slow, 0.29 to 0.36 ns at fast, SRAM input hold 0.141 ns at slow and 0.058 ns at fast; routed (run 18, `make clock-report`): SRAM pins at a mean of 1.428 ns against 2.244 ns for the registers at slow, 0.632 against 0.986 ns at fast; hold met at every corner in sign-off | run 18 clock tree, `make clock-report` and sign-off |
+| Throughput | at least 1 pixel per cycle | 1.0 pixel per cycle | bench `workload`, sign-off run 20 |
+| Pixel latency | at most 13 cycles, constant | 11 cycles in every run, spread 0 | bench, sign-off run 20 |
+| Core clock, 115 MHz at slow | no negative slack in `func` and `shift` at every corner | run 20: setup -2.17 ns at slow in `func` (104 endpoints), met at typical (2.17 ns) and fast and in `shift`; hold -0.011 ns at fast on one SRAM input, met at slow; run 18 without its ECO: -4.32 ns; at the clock tree (placement parasitics) setup -0.069 ns, hold 0.167 / 0.050 ns; at placement with ideal clocks -2.99 ns | sign-off runs 20 and 18 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | run 20: slew over the limit on 41 SRAM input pins at slow (worst 1.005 ns against 0.595), capacitance on 22 pins (worst 345 fF against 300), fanout 15 against 8 on two buffers of SRAM bit-mask nets; the `hclk` root is split to 8 | sign-off run 20 |
+| SRAM clock offset (R11) | about 0.7 ns ahead at slow (0.3 ns at fast, plan corrected), SRAM hold met | at the clock tree: lead 0.55 to 0.80 ns at slow, 0.24 to 0.35 ns at fast; routed (`make routed-timing`): 0.78 to 0.91 ns at slow; SRAM hold met at slow, one SRAM data input misses by 0.011 ns at fast | run 20 clock tree, `make routed-timing` and sign-off |
 | Size | about 31,000 cells (estimate) | 42,499 cells by sign-off's count, 33,883 logic cells without buffers, at `NUM_MATRICES` = 4, the lowest accepted; the planned size is corrected to that, since the estimate was low | sign-off run 09, [runs/01](runs/01-first-synthesis.rst) |
 | Outline | 2:1, 52% utilization, die at most 2,250,000 um2, core aspect 1.98 to 2.02 | core 2105.76 x 1054.62 um (1.997), die 2,246,893 um2, 52.2% at floorplan | `make check-floorplan`, run 10 |
-| Channel openings | no global-route overflow | no overflow on the clock-tree database before the repairs at global route, 1 marker after them (run 17: 4) | run 18 |
+| Channel openings | no global-route overflow | run 20: no overflow on the clock-tree database before the repairs, 56 markers after them, in channel W's mouth and under the north row (run 18: 1) | run 20 |
 | Macro gaps (P3) | no abutment, no marker on a macro boundary | 2 um between every pair; the kit's deck on each pair: 1,288 M2.b at 0 um, 260 NW.b at 0.5 um, none at 1 um | `scripts/macro_gap_drc.py`, [doc/spec.rst](doc/spec.rst) |
-| Routing, antennas, DRC, LVS | clean | run 18: routing and antennas clean, the kit's DRC deck finds no marker (metal density not checked by sign-off), LVS passes | sign-off run 18 |
-| Static IR drop | at most 2% per rail | 0.04% on VDD (0.51 mV), 0.05% on VSS (0.63 mV) | sign-off run 18 |
-| RC correlation | unit R and C within 5%, path delay within 10% | run 18's detailed-routed block, with the platform's table: R within 1.4%; C of Metal2 +21.5% and Metal5 -54.8%; 24 of 100 paths beyond 10% (largest 29.9%); the table fitted there is in the flow from commit 26b52a1 and has not been through a pass | `make rc-correlation`'s script on run 18 |
-| Stage margins | drift within each stage's margin | margins not set; run 18's drift to sign-off without the ECO: setup at slow +2.98 ns from placement, +4.38 ns from the clock tree, +2.79 ns from global route; hold +0.10 / +0.05 ns from the clock tree | `scripts/stage_margins.py`, run 18 |
-| Bench, coverage, mutants, gates | `signoff` bars | pass, also on the synthesized and final netlists | sign-off run 18 |
-| Equivalence, crossings, constraints | `signoff` bars | pass; one crossing taken on its written reason | sign-off run 18 |
+| Routing, antennas, DRC, LVS | clean | run 20: routing clean, one net over the antenna ratio (214 against 200), the kit's DRC deck finds no marker (metal density not checked by sign-off), LVS passes | sign-off run 20 |
+| Static IR drop | at most 2% per rail | run 20: 0.10% (1.24 mV) on the worse rail; run 18: 0.04% on VDD, 0.05% on VSS | sign-off runs 20 and 18 |
+| RC correlation | unit R and C within 5%, path delay within 10% | run 20 with the table fitted to run 18: every layer within 3.3%; the 100 worst paths at global route against the detailed-routed database before the ECO: mean -1.27%, largest 7.45% (script by hand); on the final database after the ECO 23 paths were gone and 64 beyond 10% | `scripts/rc_correlation.tcl`, run 20 |
+| Stage margins | drift within each stage's margin | margins not set; run 20's drift to sign-off: setup at slow +0.11 ns from placement, +2.10 ns from the clock tree, -0.59 ns from global route; hold at fast +0.06 ns from the clock tree | `make stage-margins`, run 20 |
+| Bench, coverage, mutants, gates | `signoff` bars | pass, also on the synthesized and final netlists | sign-off run 20 |
+| Equivalence, crossings, constraints | `signoff` bars | pass; one crossing taken on its written reason | sign-off run 20 |
 
 ## Building
 
@@ -81,7 +77,7 @@ early sign-off run and the layout picture. `make test` is the test command, whic
 bench, mutants and coverage, the flow through placement, the early sign-off run on the placed database
 and the project's own checks of the floorplan, the placement and the scan chains. `make signoff` takes
 a clean checkout to GDS, runs the whole `signoff` and the project's own post-route scripts, and builds
-the hand-off views. It takes about three and a half hours on 8 threads when its ECO ends (run 17) and runs outside CI.
+the hand-off views. It took about four hours on 8 threads in run 20 (an hour of it the ECO, an hour and a half sign-off) and runs outside CI.
 
 | Target | Result |
 |---|---|
@@ -94,7 +90,7 @@ the hand-off views. It takes about three and a half hours on 8 threads when its 
 | `make early` | `signoff run --early` on the placed database |
 | `make reset-x`, `make reset-x-bad` | four-state simulation in Icarus: no control output unknown after reset, and the same failing on faulty copies |
 | `make scan-shift`, `make scan-shift-bad` | a shift through all nine chains of the placed netlist, and the same failing on a broken chain |
-| `make rc-correlation`, `make rc-correlation-bad` | unit R and C by layer and the 100 worst setup paths, estimate against extraction, and the same failing on a wrong layer RC |
+| `make rc-correlation`, `make rc-correlation-bad` | unit R and C by layer and the 100 worst setup paths, the global-route estimate against extraction of the detailed-routed database before the ECO, and the same failing on a wrong layer RC |
 | `make clock-ndr`, `make clock-ndr-bad` | every clock net keeps the clock tree's non-default rule through global route (log of `flow/global_route.tcl`) and the ECO's incremental global route (no `GRT-0273`), and the same failing on a lost rule, on no rule and on an ECO log with a rule taken off |
 | `make clock-report`, `make clock-report-bad` | skew and insertion delay by clock and corner on extracted parasitics, and the same failing on cut clock pins |
 | `make stage-margins`, `make stage-margins-bad` | drift of each stage's slack to sign-off against `flow/stage_margins.toml`, and the same failing on a bad case |
@@ -125,26 +121,34 @@ complete `signoff` run of the first floorplan ([runs/09](runs/09-first-full-pass
 signoff` of the towers floorplan through its ECO with no overflow, antenna miss, LVS difference or IR
 miss ([runs/17](runs/17-tower-top-spread-eco.rst)), a routed block with no routing, antenna or DRC
 marker and the clock tree's non-default rule through global route ([runs/18](runs/18-clock-rule-eco-margins.rst)),
-the hand-off views built from run 18's final database and read back by the tools that use them
-([doc/handoff.rst](doc/handoff.rst)), coverage in CI.
+an ECO that routes only the nets it changes beside the kept wires, in 54 minutes where the whole-block
+route had not converged in 2.5 hours ([runs/20](runs/20-eco-kept-wires.rst)), the RC table fitted to
+extraction with every layer within 3.3%, the hand-off views built from run 20's final database and read
+back by the tools that use them ([doc/handoff.rst](doc/handoff.rst)), coverage in CI.
 
-Open, each in [signoff/pending](signoff/pending) with its figure (run 18 unless said):
+Open, each in [signoff/pending](signoff/pending) with its figure (run 20 unless said):
 
-- The ECO stage did not end in run 18: with its new margins its detailed route ended 16 rounds at 68
-  violations, and it was stopped in its antenna rounds. Run 17's ECO ended and left setup -1.61 ns.
-- Setup -4.32 ns at slow without the ECO, on the BIST read-back buses, the statistics multiply-accumulate
-  and the luma access path. On the luma path, the column bit `s1_x[5]` reaches the adder through buffers
-  placed 500 to 700 um to the east, by the apply unit's fetch logic that shares the net, and a 2-pin net of
-  41 um beside `u_bsr`'s north-east corner takes a 1,231 um global route ([runs/18](runs/18-clock-rule-eco-margins.rst)).
-- Slew on 176 pins and capacitance on 118 at slow, the clock root `clkbuf_0_hclk_regs` with 16 loads (the
-  split in `flow/post_cts.tcl` has not been through a full pass; its trial's ECO stopped on `GRT-0183`),
-  and clock pin slew 178.7 ps at typical on 2 pins.
-- The ECO's incremental global route took the non-default rule off two clock nets (`make clock-ndr`
-  fails on run 18's logs); global route itself kept it on all 222.
-- The RC table fitted to run 18 is in the flow but not yet through a pass; the stage margins are not set
-  from a measured drift.
-- The placed design misses setup by 1.58 ns with ideal clocks, against the aim of 5% of the period at
-  placement; the clock tree's repair closes it (0.059 ns).
+- Setup -2.17 ns at slow in `func` on 104 endpoints: the statistics multiply-accumulate, the north BIST
+  read-back bus, the apply unit's fetch and the luma access word. On the worst path, the luma access word,
+  0.98 ns is clock skew: its launch registers' stage-1 clock gate hangs behind two of the tree builder's
+  delay buffers. Hold misses by 0.011 ns at fast on one SRAM input.
+- Slew on 41 SRAM input pins at slow at the end of long wires, capacitance on 22 pins, and two buffers
+  that drive 15 SRAM bit-mask pins each, which the flow's repair does not count against the fanout limit.
+- Clock pin slew 301 ps at typical on 2 pins behind `u_gg`'s capture gate, and three port registers more
+  than 0.5 ns from the mean clock arrival.
+- One net over the antenna ratio (214 against 200), left by the ECO's two antenna rounds.
+- Global route ends with no overflow before its repairs but 56 markers after them, in channel W's mouth
+  and under the north row; the router took the clock tree's rule off three clock nets there (`make
+  clock-ndr` fails on run 20's logs).
+- The ECO of run 20 left two shorts on one net after its last route (sign-off's routing check passed).
+  The ECO from commit 3e8e5e7 (no parasitic estimate, two rounds, the nets with violations routed again,
+  four antenna rounds) reached -0.201 ns and then -0.174 ns on run 18's database and has not been through
+  a full pass.
+- The routed `clk` spread is 1.5 ns at slow against 0.365 ns at the clock tree, with `u_gg`'s read-data
+  registers latest behind its capture gate.
+- `make rc-correlation` has not yet passed as a target: on the final database the ECO's repairs change the
+  worst paths, and the target now reads the database before the ECO, where the same script passed by hand.
+- The stage margins are not set from a measured drift.
 - Two mutant survivors that no port shows within the specification: a fetch word dropped only after a line
   shorter than 8 pixels, whose pixels the specification leaves unspecified, and a pixel counter step before
   the first start of frame, whose pixels use the default position either way.
