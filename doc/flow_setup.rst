@@ -102,15 +102,18 @@ block keeps this step.
 After detailed routing, the ECO stage (``flow/eco.tcl``) repairs slack, slew and capacitance on
 parasitics extracted from the routed wires, locks every unchanged cell while the new and resized cells
 are legalized, gives the changed nets new global routes, and routes only those nets again in detail
-beside the kept wires, with the route stage's antenna rounds. The extraction runs in an OpenROAD process
-of its own on the same database: extraction in the ECO's own session orders every wire into branches
-and drops the router's patches, and the first round of a route beside wires so rewritten counted over
-500,000 violations (``runs/17``). Run 18's ECO instead took out every signal wire and routed the whole
-block again; that route had 68 violations left after 16 rounds, in one spot under the north row, and took
-2.5 hours. On the same database the present ECO routed 633 changed nets beside the kept wires (runs/20
-has the figures). If the detailed router stops on the kept wires, the stage falls back to the whole-block
-route. A failed ECO leaves the detailed router's database to go on and fails ``make signoff`` at its end.
-It is part of the flow, not of the set-up.
+beside the kept wires, with up to four antenna rounds. Nets that the router's last report still names
+are taken out and routed again, at most twice. A second round repairs on the extraction of the first
+round's routes, if anything is left. The extraction runs in an OpenROAD process of its own on the written
+database, because extraction in the ECO's own session orders every wire into branches and drops the
+router's patches, and the first round of a route beside wires so rewritten counted over 500,000
+violations (``runs/17``). No parasitics are estimated in the ECO's session: a placement estimate under
+the extraction made a first round end 1.1 ns worse on run 18's database, and estimates from the global
+routes stopped run 20's hold repair on ``GRT-0232`` (``runs/20``). Run 18's ECO took out every signal
+wire and routed the whole block again; it had 68 violations left after 16 rounds and took 2.5 hours.
+Run 20's ECO routed its 1,135 changed nets in 54 minutes at 8 threads. If the detailed router stops on
+the kept wires, the stage falls back to the whole-block route. A failed ECO leaves the detailed router's
+database to go on and fails ``make signoff`` at its end. It is part of the flow, not of the set-up.
 
 Synthesis takes ``sg13g2_buf_1`` as the smallest buffer and ``sg13g2_buf_4`` with 6 fF as ABC's driver
 and load, all from the platform.

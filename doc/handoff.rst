@@ -9,10 +9,10 @@ its log in ``build/handoff/run``. The target then runs ``make handoff-readback``
 back with the tool that will use it and keeps its logs in ``build/handoff/readback``. None of these files
 is committed.
 
-The views were built by ``make handoff`` from run 18's final database, GDS and constraints (the towers
-floorplan, detailed-routed without the ECO, whose stage was stopped; ``runs/18``), into a folder of their
-own beside that run's sign-off, and every read-back step passed. The block is not signed off, so its
-timing figures will move. The port budgets below still come from run 09's models on the first floorplan.
+The views were built by ``make handoff`` inside ``make signoff`` of run 20, from its final database, GDS
+and constraints (the towers floorplan after the ECO; ``runs/20``), and every read-back step passed. The
+block is not signed off, so its timing figures will move. The port budgets below still come from run 09's
+models on the first floorplan.
 
 Views
 -----
@@ -132,7 +132,7 @@ Port budgets
 ~~~~~~~~~~~~
 
 Each figure is the worst of its port group in ns, from the models of run 09's routed database on the first
-floorplan; they were not read again from run 18's models. That layout missed setup by 6.7 ns at slow, so the
+floorplan; they were not read again from run 20's models. That layout missed setup by 6.7 ns at slow, so the
 figures will move. Setup and hold count from the clock edge at the
 block's clock port, and the clock-to-output delay (out) is read at the SDC's load of 20 fF. A negative
 setup means that data may arrive after the clock edge at the port, because the block's insertion delay
@@ -213,12 +213,13 @@ Views           Tool     Read and checked
                          for the log, with the clocks as the constraints leave them
 =============== ======== ===================================================================================
 
-On run 18's views every step passed. The GDS has the top cell ``ccm`` alone, 40 layer and datatype pairs
+On run 20's views every step passed. The GDS has the top cell ``ccm`` alone, 40 layer and datatype pairs
 and a box of 2115.36 by 1062.18 um, with no shape on TopMetal2 or TopVia2: the metal fill leaves them
 empty, so the routed database itself is handed off. The abstract has 35, 33, 89 and 228 signal pins on the
 west, east, north and south edges and 42 TopMetal1 straps for each supply net. The netlist has 385 port
-bits, one for each signal pin of the abstract. Each SPEF leaves 230 drivers without parasitics, none of
-them with a load, and no net partly annotated. On run 09's copy of the first floorplan (21,384 TopMetal2
+bits, one for each signal pin of the abstract. Each SPEF leaves 236 drivers without parasitics, none of
+them with a load, and no net partly annotated. Run 18's views had passed the same steps, and on run 09's
+copy of the first floorplan (21,384 TopMetal2
 fill shapes removed by hand) every step had passed too.
 
 The abstract written from the placed database of commit da8fc98 passed the abstract's checks with the same

@@ -100,6 +100,23 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
     to the fanout limit
 19  as 18, clock nets split    8bb9a5f  detailed route -3.94    \-        -0.041   \-       0     \-
     to the fanout limit
+20  fitted RC table, clock     00305ee  placement      -2.99    -440.4    \-       \-       \-    \-
+    nets split, ECO on changes
+20  fitted RC table, clock     00305ee  clock tree     -0.069   -0.121    0.050    \-       \-    \-
+    nets split, ECO on changes
+20  fitted RC table, clock     00305ee  global route   -0.997   -39.3     \-       0 / 56   \-    \-
+    nets split, ECO on changes
+20  fitted RC table, clock     00305ee  detailed route -3.22    \-        -0.785   \-       0     \-
+    nets split, ECO on changes
+20  fitted RC table, clock     8c2c75a  ECO            -1.55    \-        -0.083   \-       2     \-
+    nets split, ECO on changes
+20  fitted RC table, clock     8c2c75a  sign-off       -2.17    -51.8     -0.011   \-       0     \-
+    nets split, ECO on changes
+18e ECO beside kept wires on   ed2b303  ECO            -0.201   \-        0.045    \-       0     \-
+    run 18's database
+18f as 18e, second round       ed2b303  ECO            -0.142   \-        0.050    \-       0     \-
+18g as 18e, placement          8c2c75a  ECO            -1.287   \-        0.042    \-       0     \-
+    estimate
 === ========================== ======== ============== ======== ========= ======== ======== ===== ===========
 
 Records:
@@ -122,3 +139,4 @@ Records:
 - :doc:`16-density-trial`
 - :doc:`17-tower-top-spread-eco`
 - :doc:`18-clock-rule-eco-margins`
+- :doc:`20-eco-kept-wires`

@@ -5,18 +5,18 @@ ccm,bench_latency_cycles,11
 ccm,bench_pixels_per_cycle,1
 ccm,bench_stream_end_ns,531454
 ccm,bench_stream_start_ns,413.1
-ccm,cell_area_um2,647284
+ccm,cell_area_um2,673571
 ccm,core_area_um2,2.22078e+06
 ccm,core_aspect_ratio,1.9967
 ccm,die_area_um2,2.24689e+06
-ccm,excepted_endpoints,346
+ccm,excepted_endpoints,366
 ccm,exceptions,13
-ccm,hold_slack_ns,0.001341
+ccm,hold_slack_ns,-0.011189
 ccm,latency_spread_cycles,0
 ccm,max_delays_ns,8.695
 ccm,period_ns,8.695
-ccm,power_mw,24.4595
-ccm,setup_slack_ns,-4.31696
+ccm,power_mw,24.8559
+ccm,setup_slack_ns,-2.16727
 ccm,synth_cells,42318
-ccm,timed_endpoints,26116
-ccm,wire_length_um,3.58974e+06
+ccm,timed_endpoints,26126
+ccm,wire_length_um,3.68506e+06
