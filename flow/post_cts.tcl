@@ -86,9 +86,43 @@ estimate_parasitics -placement
 
 set ::ccm_taps [ccm_free_tree_buffers clk]
 
+# macro outlines, in um
+set ::ccm_macro_boxes {}
+set units [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::ccm_macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      expr {double($value) / $units}}]
+  }
+}
+
+# Extra wire from (x1, y1) to (x2, y2) round a macro that every shortest route between them
+# must cross: a strip that spans both points' x range and lies between their y values, or the
+# reverse, is passed at its nearer end. The placement estimate does not see this detour.
+proc ccm_detour {x1 y1 x2 y2} {
+  set left [expr {min($x1, $x2)}]
+  set right [expr {max($x1, $x2)}]
+  set bottom [expr {min($y1, $y2)}]
+  set top [expr {max($y1, $y2)}]
+  set extra 0.0
+  foreach box $::ccm_macro_boxes {
+    lassign $box xmin ymin xmax ymax
+    if {$xmin <= $left && $xmax >= $right && $ymin > $bottom && $ymax < $top} {
+      set extra [expr {max($extra, 2.0 * min($left - $xmin, $xmax - $right))}]
+    } elseif {$ymin <= $bottom && $ymax >= $top && $xmin > $left && $xmax < $right} {
+      set extra [expr {max($extra, 2.0 * min($bottom - $ymin, $ymax - $top))}]
+    }
+  }
+  return $extra
+}
+
 # Free tree nets for a clock pin at (x, y), best first for the wanted arrival, given the
 # delay from the tap's driver to the pin. Every 400 um of distance counts like 0.1 ns of
-# error. A net takes a new load only while it has room under the fanout limit of 8.
+# error, and every um of detour round a macro like 1 ps: in run 20 the routed wire from
+# delaybuf_12_clk round the west tower's strips to u_gg's SRAM clock buffer took 1.3 ns, and
+# u_gg's capture gate, fed the same way, clocked its registers 1.5 ns after the mean. A net
+# takes a new load only while it has room under the fanout limit of 8.
 set ::ccm_tap_room 8
 proc ccm_ranked_taps {x y wanted delay current} {
   set ranked {}
@@ -100,7 +134,9 @@ proc ccm_ranked_taps {x y wanted delay current} {
       continue
     }
     lassign [ccm_iterm_center $output] tap_x tap_y
-    lappend ranked [list [expr {abs($arrival + $delay - $wanted) + 0.00025 * (abs($tap_x - $x) + abs($tap_y - $y))}] $net]
+    set detour [ccm_detour $tap_x $tap_y $x $y]
+    lappend ranked [list [expr {abs($arrival + $delay - $wanted) + 0.00025 * (abs($tap_x - $x) + abs($tap_y - $y))
+      + 0.001 * $detour}] $net]
   }
   return [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
 }
@@ -121,7 +157,8 @@ proc ccm_move {iterm net} {
 # gated branches
 # The tree builder balances each gate's registers against the free ones only roughly. A
 # gate whose registers are off the free mean by more than 0.08 ns at slow is moved to the
-# free tree net that shifts its clock pin by that much.
+# free tree net that shifts its clock pin by that much. A gate whose tree wire must go round
+# a macro is moved too, since the estimate misses that wire's delay.
 set gated [ccm_gated_registers]
 set free_nets [list [[$block findBTerm clk] getNet]]
 foreach tap $::ccm_taps {
@@ -150,14 +187,19 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   dict for {name registers} $by_gate {
     set gate [$block findInst $name]
     set offset [expr {[ccm_mean_arrival $registers slow] - $free_mean}]
-    if {abs($offset) < 0.08} {
+    set clock_pin [$gate findITerm CLK]
+    lassign [ccm_iterm_center $clock_pin] x y
+    set driver [ccm_net_driver [$clock_pin getNet]]
+    set detour 0.0
+    if {$driver ne "NULL"} {
+      lassign [ccm_iterm_center $driver] driver_x driver_y
+      set detour [ccm_detour $driver_x $driver_y $x $y]
+    }
+    if {abs($offset) < 0.08 && $detour == 0.0} {
       continue
     }
-    set clock_pin [$gate findITerm CLK]
     set here [ccm_arrival [ccm_sta_pin $clock_pin] slow]
-    set driver [ccm_net_driver [$clock_pin getNet]]
     set delay [expr {$here - [ccm_arrival [ccm_sta_pin $driver] slow]}]
-    lassign [ccm_iterm_center $clock_pin] x y
     set net [ccm_best_tap $x $y [expr {$here - $offset}] $delay [$clock_pin getNet]]
     incr moved [ccm_move $clock_pin $net]
   }
