@@ -99,6 +99,12 @@ in runs 17 and 18). The loads are split into groups of at most 8 along the net's
 group gets a buffer at its centre with the net's rule, so that every load gains the same stage. A new
 block keeps this step.
 
+The same script feeds each SRAM's clock buffer, and moves clock gates, from the tree net that gives the
+wanted arrival. The placement estimate runs a wire straight across a macro, while the router must go
+round a strip that no layer crosses upright, so a tap whose wire must go round a macro is ranked down by
+1 ps for each um of the detour, and a gate fed that way is moved. In run 20 two such wires round the west
+tower took 1.30 and 0.92 ns at slow (``runs/20``).
+
 After detailed routing, the ECO stage (``flow/eco.tcl``) repairs slack, slew and capacitance on
 parasitics extracted from the routed wires, locks every unchanged cell while the new and resized cells
 are legalized, gives the changed nets new global routes, and routes only those nets again in detail

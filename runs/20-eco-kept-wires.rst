@@ -30,8 +30,9 @@ global route                   no overflow before the repairs; the router took t
                                ``clknet_1_1_0_u_apply.u_cg0.capture_clk``,
                                ``clknet_1_1_1_u_stats.u_wc.capture_clk``), so ``make clock-ndr``
                                fails; after design, timing and antenna repair (124 + 121 buffers,
-                               254 resized, 10 hold buffers, 135 jumpers, 258 diodes) the resizer's
-                               setup WNS -0.997 ns (-1.53)
+                               254 resized, 10 hold buffers, 135 jumpers, 258 diodes) setup WNS
+                               -2.76 ns and TNS -61.6 ns in the stage's report (-1.53, -14.65); the
+                               resizer had ended its setup repair at -0.997 ns
 detailed route                 violations after each round: 16,704, 3,770, 4,106, 224, 68, 35, 34, 22,
                                22, 1, 1, 0; two antenna rounds, each routed to 0; wire 3.72 m; 40
                                minutes
@@ -183,6 +184,37 @@ extraction (8c2c75a)                  capacitance; the worst path is the north B
 On run 20's ECO result, the two nets that the router's last report names (``u_bist_west.picked[11]`` and
 ``_28064_``) were taken out and routed again beside the rest: 726, 723, 723, 14, 0 violations in 5 rounds.
 
+Trial 21: clock taps that go round the towers
+---------------------------------------------
+
+In run 20's final database, ``delaybuf_12_clk`` at (452, 423) um, above the west tower, fed
+``ccm_sram_clk_3``, the clock buffer of ``u_gg`` at (388, 86) um in channel W, and ``delaybuf_13_clk``
+fed ``u_gg``'s capture gate at (441, 154) um. Both wires must go round ``u_bsr`` and ``u_wc``, since no
+layer crosses the strips upright. From each driver's output to the output of the cell behind the wire
+took 1.30 and 0.92 ns at slow. ``flow/post_cts.tcl`` chose the SRAM buffer's tap, and the tree builder
+or the same script's gate pass the gate's, by estimates that run straight across the strips.
+From commit c2d8074, a tap whose wire must go round a macro is ranked down by 1 ps for each um of the
+detour, and a gate whose wire does so is moved to another tap. A clean checkout of ef63afb with the file
+as committed in c2d8074 was run with ``make groute NUM_CORES=8`` and compared with run 20's global-route
+database by the same script (global routes as parasitics, slow corner):
+
+=================================== ============ ============
+Figure                              Run 20       Trial 21
+=================================== ============ ============
+worst setup slack                   -2.756 ns    -0.941 ns
+setup TNS, stage report             -61.6 ns     -10.6 ns
+``clk`` registers, mean and max     2.563, 3.998 2.566, 3.700
+``u_gg`` read-data registers        3.656        2.989
+luma stage-1 registers              3.060        2.375
+``u_gg`` SRAM clock pin             3.253        2.109
+SRAM clock pins, range              1.67 to 3.25 1.69 to 2.11
+overflow markers after the repairs  56           4
+clock nets losing their rule        3            1
+=================================== ============ ============
+
+At the clock tree (placement parasitics) the trial gave setup 0.013 ns and hold 0.105 and 0.050 ns, with
+a ``clk`` spread of 0.492 ns. It was not routed.
+
 What follows
 ------------
 
@@ -191,9 +223,7 @@ run 18's database), runs up to two rounds, gives the route beside the kept wires
 nets that the router's last report names again, and has four antenna rounds. It has not been through a
 full pass.
 
-The largest cause left is the routed clock spread of 1.5 ns at slow, against 0.365 ns at the clock tree.
-The late sinks are ``u_gg``'s read-data registers behind its capture gate and the luma unit's stage-1
-registers behind delay buffers of the tree builder; the early ones include the luma access registers.
-Next are global route's repairs, which leave 56 overflow markers in channel W's mouth and under the north
-row and take the clock rule off three nets there, the SRAM inputs at the end of long wires, and the
+The largest cause in run 20 was the routed clock spread of 1.5 ns at slow, against 0.365 ns at the clock
+tree, from tree wires round the west tower (trial 21). The next full pass, with the taps of trial 21 and
+the ECO of 3e8e5e7, is to show what is left. Then come the SRAM inputs at the end of long wires and the
 bit-mask nets whose buffers drive 15 macro pins.

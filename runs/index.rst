@@ -104,7 +104,7 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
     nets split, ECO on changes
 20  fitted RC table, clock     00305ee  clock tree     -0.069   -0.121    0.050    \-       \-    \-
     nets split, ECO on changes
-20  fitted RC table, clock     00305ee  global route   -0.997   -39.3     \-       0 / 56   \-    \-
+20  fitted RC table, clock     00305ee  global route   -2.76    -61.6     \-       0 / 56   \-    \-
     nets split, ECO on changes
 20  fitted RC table, clock     00305ee  detailed route -3.22    \-        -0.785   \-       0     \-
     nets split, ECO on changes
@@ -117,6 +117,10 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
 18f as 18e, second round       ed2b303  ECO            -0.142   \-        0.050    \-       0     \-
 18g as 18e, placement          8c2c75a  ECO            -1.287   \-        0.042    \-       0     \-
     estimate
+21  clock taps round the       c2d8074  clock tree     0.013    0.000     0.050    \-       \-    \-
+    towers, trial
+21  clock taps round the       c2d8074  global route   -0.94    -10.63    0.007    0 / 4    \-    \-
+    towers, trial
 === ========================== ======== ============== ======== ========= ======== ======== ===== ===========
 
 Records:
