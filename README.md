@@ -19,14 +19,17 @@ south edge with the courtyard between them. The placed layout is in [doc/ccm_pla
 
 **The block is not signed off.** Run 20 ([runs/20](runs/20-eco-kept-wires.rst)) ran `make signoff` from
 a clean checkout with the RC table fitted to run 18 and the clock-net split, and with an ECO that routes
-only the nets it changes beside the kept wires. The ECO ended in 54 minutes, where run 18's whole-block
-ECO route had not converged in 2.5 hours. Sign-off of run 20: setup -2.17 ns at slow in `func` (104
-endpoints; run 18 without the ECO: -4.32 ns, 264), met at typical and fast and in `shift`; hold -0.011
-ns at fast on one SRAM input, met at slow; slew over the limit on 41 SRAM input pins at slow, capacitance
-on 22 pins, two buffers with fanout 15 on the SRAMs' bit-mask nets; one net over the antenna ratio (214
-against 200); clock pin slew 301 ps at typical on 2 pins and three port registers 0.55 ns from the mean
-arrival. Routing, LVS, IR drop and the power grid pass, and the kit's DRC deck finds no marker (metal density not checked by sign-off). The hand-off views were built from run 20's final database and every one was read back. Release 1.0 is not made. Every open
-item is in [signoff/pending](signoff/pending).
+only the nets it changes beside the kept wires. Its first ECO version stopped on a router error, and
+`make signoff` was started again in the same checkout with the corrected ECO, every earlier stage being
+found up to date. The ECO ended in 54 minutes, where run 18's whole-block ECO route had not converged in
+2.5 hours. Sign-off of run 20: setup -2.17 ns at slow in `func` (104 endpoints; run 18 without the ECO:
+-4.32 ns, 264), met at typical and fast and in `shift`; hold -0.011 ns at fast on one SRAM input, met at
+slow; slew over the limit on 41 SRAM input pins at slow, capacitance on 22 pins, two buffers with fanout
+15 on the SRAMs' bit-mask nets; one net over the antenna ratio (214 against 200); clock pin slew 301 ps
+at typical on 2 pins and three port registers 0.55 ns from the mean arrival. Routing, LVS, IR drop and
+the power grid pass, and the kit's DRC deck finds no marker (metal density not checked by sign-off). The
+hand-off views were built from run 20's final database and every one was read back. Release 1.0 is not
+made. Every open item is in [signoff/pending](signoff/pending).
 
 ## RTL freeze
 
