@@ -213,7 +213,21 @@ clock nets losing their rule        3            1
 =================================== ============ ============
 
 At the clock tree (placement parasitics) the trial gave setup 0.013 ns and hold 0.105 and 0.050 ns, with
-a ``clk`` spread of 0.492 ns. It was not routed.
+a ``clk`` spread of 0.492 ns. ``make route NUM_CORES=8`` then routed it to no violation in 26 minutes
+(15,487, 3,759, 3,683, 170, 6, 0, and two antenna rounds). On the flow's extraction of each detailed-routed
+database before the ECO, by the same script:
+
+=================================== ============ ============
+Figure                              Run 20       Trial 21
+=================================== ============ ============
+worst setup slack                   -3.222 ns    -1.153 ns
+``clk`` registers, min and max      2.065, 3.616 2.108, 3.242
+``u_gg`` read-data registers        3.572        2.739
+luma stage-1 registers              2.909        2.192
+``u_gg`` SRAM clock pin             3.049        1.946
+=================================== ============ ============
+
+The trial's ECO, fill and sign-off were not run.
 
 What follows
 ------------

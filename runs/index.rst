@@ -121,6 +121,8 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
     towers, trial
 21  clock taps round the       c2d8074  global route   -0.94    -10.63    0.007    0 / 4    \-    \-
     towers, trial
+21  clock taps round the       c2d8074  detailed route -1.15    \-        \-       \-       0     \-
+    towers, trial
 === ========================== ======== ============== ======== ========= ======== ======== ===== ===========
 
 Records:

@@ -149,8 +149,9 @@ Open, each in [signoff/pending](signoff/pending) with its figure (run 20 unless 
   a full pass.
 - The routed `clk` spread is 1.5 ns at slow against 0.365 ns at the clock tree, with `u_gg`'s read-data
   registers latest behind its capture gate. The cause is tree wires round the west tower's strips; from
-  commit c2d8074 the flow avoids such taps, which took setup at global route from -2.76 to -0.94 ns in a
-  trial that was not routed ([runs/20](runs/20-eco-kept-wires.rst)).
+  commit c2d8074 the flow avoids such taps. In trial 21 that took setup at global route from -2.76 to -0.94
+  ns and, routed to no violation, before the ECO from -3.22 to -1.15 ns; its ECO and sign-off were not
+  run ([runs/20](runs/20-eco-kept-wires.rst)).
 - `make rc-correlation` has not yet passed as a target: on the final database the ECO's repairs change the
   worst paths, and the target now reads the database before the ECO, where the same script passed by hand.
 - The stage margins are not set from a measured drift.
