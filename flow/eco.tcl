@@ -106,6 +106,9 @@ if {![grt::have_routes]} {
 # resizer's source). Estimates from the global routes stopped run 20's hold repair with GRT-0232,
 # since the resizer then routes each changed net again. Without an estimate the resizer counts a
 # new buffer's nets as wires without load ("EST-0027"), which the next round's extraction corrects.
+# On run 20's database the reverse held: without an estimate the first round inserted 335 hold
+# buffers and ended at -2.982 ns, against -1.553 ns with placement estimates, so the choice is
+# still open.
 ccm_eco_extract $::env(RESULTS_DIR)/5_2_detail.odb 5_2_eco_before
 lassign [ccm_eco_figures before] setup hold slew capacitance
 

@@ -181,6 +181,15 @@ extraction (8c2c75a)                  capacitance; the worst path is the north B
                                       an ``inv_2`` on 397 fF and ``buf_1`` cells on 140 to 230 fF
 ===================================== ====================================================================
 
+The ECO of 3e8e5e7 was also run on run 20's detailed-routed database (6 threads, beside other runs). Its
+first round inserted 102 buffers for slew and capacitance, resized 40 cells for setup and inserted 335 hold
+buffers, where run 20's own ECO with placement estimates inserted 2; after its route it stood at setup
+-2.982 ns, hold -0.055 ns, 65 slew and 9 capacitance violations, worse than run 20's own ECO (-1.553 ns).
+Its worst path is the luma access word again, with an ``xor2_1`` and an ``a21o_2`` now driving 154 and 153
+fF. So neither way of estimating the changed nets holds on both databases: on run 18's the estimate cost
+1.1 ns, on run 20's leaving it out cost 1.4 ns. The second round (188 changed nets) stopped when global route wrote its congestion markers into a
+reports folder that the scratch checkout lacked (``ODB-0269``), so it gave no figure.
+
 On run 20's ECO result, the two nets that the router's last report names (``u_bist_west.picked[11]`` and
 ``_28064_``) were taken out and routed again beside the rest: 726, 723, 723, 14, 0 violations in 5 rounds.
 
@@ -235,7 +244,8 @@ What follows
 The ECO in the flow from commit 3e8e5e7 has no parasitic estimate (the placement estimate cost 1.1 ns on
 run 18's database), runs up to two rounds, gives the route beside the kept wires 32 rounds, routes the
 nets that the router's last report names again, and has four antenna rounds. It has not been through a
-full pass.
+full pass. How the ECO should estimate the nets that it changes is still open: each way lost over a
+nanosecond on one of the two databases.
 
 The largest cause in run 20 was the routed clock spread of 1.5 ns at slow, against 0.365 ns at the clock
 tree, from tree wires round the west tower (trial 21). The next full pass, with the taps of trial 21 and

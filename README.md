@@ -145,8 +145,9 @@ Open, each in [signoff/pending](signoff/pending) with its figure (run 20 unless 
   clock-ndr` fails on run 20's logs).
 - The ECO of run 20 left two shorts on one net after its last route (sign-off's routing check passed).
   The ECO from commit 3e8e5e7 (no parasitic estimate, two rounds, the nets with violations routed again,
-  four antenna rounds) reached -0.201 ns and then -0.174 ns on run 18's database and has not been through
-  a full pass.
+  four antenna rounds) reached -0.201 ns and then -0.174 ns on run 18's database, but on run 20's its
+  first round ended at -2.98 ns, against -1.55 ns for run 20's own ECO with placement estimates. How the
+  ECO should estimate the nets that it changes is open, and the new ECO has not been through a full pass.
 - The routed `clk` spread is 1.5 ns at slow against 0.365 ns at the clock tree, with `u_gg`'s read-data
   registers latest behind its capture gate. The cause is tree wires round the west tower's strips; from
   commit c2d8074 the flow avoids such taps. In trial 21 that took setup at global route from -2.76 to -0.94
