@@ -107,7 +107,7 @@ Script                               Result
                                      the ECO had repaired them. Run by hand with the same script on the
                                      detailed-routed database before the ECO (same cells and nets as
                                      global route): PASS, 100 paths, mean error -1.27%, largest 7.45%.
-                                     ``mk/post_route.mk`` reads that database from the next commit
+                                     ``mk/post_route.mk`` reads that database from commit 199f2cd
 ``make stage-margins``               FAIL, as expected with the margins unset (table below)
 ``make handoff`` and read-back       PASS: every view built from this run's final database and read
                                      back; the bad cases failed as they must
@@ -146,12 +146,12 @@ cells deep. Synthesized alone, the luma unit's worst arrival at ``access_data`` 
 wires; routed, the data path takes 9.3 ns. Its launch register's clock comes through the stage-1 clock
 gate, which the tree builder hung off the ``clk`` net's own tree behind two of its delay buffers
 (``delaybuf_12_clk``, ``delaybuf_13_clk``), so it arrives at 3.02 ns. The capture register's clock comes
-through the access gate on the register tree and arrives at 2.04 ns, so 0.98 ns of the miss is skew. A carry-save form of the two additions, with a correction of
-the top five bits by the column adder's carry, was written and proven equal to the present expression by
-Yosys (``sat -prove`` and ``equiv_induct``, and seen to fail with the correction taken out), and the
-bench passed with it; but the flow's synthesis maps every adder to a ripple chain, so the depth stayed at
-34 cells and the unrouted arrival rose from 4.30 to 4.49 ns. It was not merged.
-
+through the access gate on the register tree and arrives at 2.04 ns, so 0.98 ns of the miss is skew. A
+carry-save form of the two additions, with a correction of the top five bits by the column adder's carry,
+was written and proven equal to the present expression by Yosys (``sat -prove`` and ``equiv_induct``, and
+seen to fail with the correction taken out), and the bench passed with it; but the flow's synthesis maps
+every adder to a ripple chain, so the depth stayed at 34 cells and the unrouted arrival rose from 4.30 to
+4.49 ns. It was not merged.
 
 ECO trials on run 18's database
 -------------------------------
@@ -166,11 +166,10 @@ Trial                                 Result
 again beside the kept wires           kept wires, read in a session without extraction, are routable
 ed2b303: extraction in a process of   the same figures before as run 18's ECO (-3.206 ns, -0.015 ns, 111,
 its own, unchanged cells locked, the  80); 58 buffers and 42 resized for slew and capacitance, 93 resized
-                                      for setup, 76 hold buffers; 633 nets routed
-changed nets routed beside the rest   again: 7,113, 2,469, 2,277, 212, 17, 2, ... 0 in 13 rounds; after:
-                                      setup -0.201 ns, hold 0.045 ns, 54 slew and 32 capacitance; about
-                                      45 minutes (run 18's whole-block ECO route: 68 violations after 16
-                                      rounds and 2.5 hours)
+changed nets routed beside the rest   for setup, 76 hold buffers; 633 nets routed again: 7,113, 2,469,
+                                      2,277, 212, 17, 2, ... 0 in 13 rounds; after: setup -0.201 ns, hold
+                                      0.045 ns, 54 slew and 32 capacitance; about 45 minutes (run 18's
+                                      whole-block ECO route: 68 violations after 16 rounds and 2.5 hours)
 the same ECO again on that result     50 nets changed (9 buffers, 5 resized, 5 hold buffers), routed to 0;
 (a second round)                      after: setup -0.142 ns, hold 0.050 ns, 41 slew and 34 capacitance
 3e8e5e7: no estimate, two rounds,     round 1 as ed2b303 (-0.201 ns); round 2: 50 nets, routed to 0;
@@ -182,13 +181,14 @@ extraction (8c2c75a)                  capacitance; the worst path is the north B
 ===================================== ====================================================================
 
 The ECO of 3e8e5e7 was also run on run 20's detailed-routed database (6 threads, beside other runs). Its
-first round inserted 102 buffers for slew and capacitance, resized 40 cells for setup and inserted 335 hold
-buffers, where run 20's own ECO with placement estimates inserted 2; after its route it stood at setup
--2.982 ns, hold -0.055 ns, 65 slew and 9 capacitance violations, worse than run 20's own ECO (-1.553 ns).
-Its worst path is the luma access word again, with an ``xor2_1`` and an ``a21o_2`` now driving 154 and 153
-fF. So neither way of estimating the changed nets holds on both databases: on run 18's the estimate cost
-1.1 ns, on run 20's leaving it out cost 1.4 ns. The second round (188 changed nets) stopped when global route wrote its congestion markers into a
-reports folder that the scratch checkout lacked (``ODB-0269``), so it gave no figure.
+first round inserted 102 buffers for slew and capacitance, resized 40 cells for setup and inserted 335
+hold buffers, where run 20's own ECO with placement estimates inserted 2; after its route it stood at
+setup -2.982 ns, hold -0.055 ns, 65 slew and 9 capacitance violations, worse than run 20's own ECO (-1.553
+ns). Its worst path is the luma access word again, with an ``xor2_1`` and an ``a21o_2`` now driving 154
+and 153 fF. So neither way of estimating the changed nets holds on both databases: on run 18's the
+estimate cost 1.1 ns, on run 20's leaving it out cost 1.4 ns. The second round (188 changed nets) stopped
+when global route wrote its congestion markers into a reports folder that the scratch checkout lacked
+(``ODB-0269``), so it gave no figure.
 
 On run 20's ECO result, the two nets that the router's last report names (``u_bist_west.picked[11]`` and
 ``_28064_``) were taken out and routed again beside the rest: 726, 723, 723, 14, 0 violations in 5 rounds.
