@@ -6,8 +6,8 @@
 # legalized (every other cell is locked meanwhile), and only the nets whose pins or cells
 # changed lose their wires and get new global routes; the detailed router then routes those
 # nets beside the wires it left, with the antenna rounds of the route stage. Rounds follow, each
-# on the extraction of the last one's routes, until nothing is left to repair or CCM_ECO_ROUNDS
-# (2 unless set) have run.
+# on the extraction of the last one's routes, until nothing is left to repair, a round gains
+# nothing or CCM_ECO_ROUNDS (4 unless set) have run.
 #
 # The extraction runs in an OpenROAD process of its own on the same database. Extraction in
 # this session orders every wire into branches from junctions and drops the detailed router's
@@ -99,16 +99,15 @@ if {![grt::have_routes]} {
   utl::error FLW 130 "eco: the routed database carries no global routes to route changes incrementally"
 }
 
-# No parasitics are estimated here. On run 18's database a first round with placement estimates
-# under the extracted parasitics ended at -1.287 ns after its route, against -0.201 ns without
-# (runs/20); its worst path was the north BIST read-back select, whose nets of up to 397 fF the
-# resizer had left on small drivers, as if it had read them from the estimate (not read in the
-# resizer's source). Estimates from the global routes stopped run 20's hold repair with GRT-0232,
-# since the resizer then routes each changed net again. Without an estimate the resizer counts a
-# new buffer's nets as wires without load ("EST-0027"), which the next round's extraction corrects.
-# On run 20's database the reverse held: without an estimate the first round inserted 335 hold
-# buffers and ended at -2.982 ns, against -1.553 ns with placement estimates, so the choice is
-# still open.
+# Parasitics are estimated from the placement first and the extracted ones read over them, so
+# that the resizer estimates each net it changes from its pins' places. Without the estimate it
+# takes a changed net as a wire without load ("EST-0027"): on the database of trial 21 (run 22's
+# flow to detailed routing) its first round then left a sg13g2_buf_1 of its own on 294 fF and
+# ended at -1.131 ns with 43 slew violations, against -0.842 ns and 7 with the estimate; on run
+# 20's database -2.982 against -1.553 ns. Only run 18's database, before the clock taps avoided
+# the towers, went the other way (runs/20). Estimates from the global routes are not used: the
+# resizer then routes each changed net again, which stopped run 20's hold repair with GRT-0232.
+estimate_parasitics -placement
 ccm_eco_extract $::env(RESULTS_DIR)/5_2_detail.odb 5_2_eco_before
 lassign [ccm_eco_figures before] setup hold slew capacitance
 
@@ -252,9 +251,10 @@ proc ccm_eco_round {round arguments kept_rounds} {
   }
 }
 
-# Rounds until nothing is left to repair, at most CCM_ECO_ROUNDS. A second round repairs on the
-# extraction of the first round's routes: on run 18's database a second round changed 50 nets
-# and took setup from -0.201 to -0.174 ns, routed to no violation.
+# Rounds until nothing is left to repair or a round gains nothing, at most CCM_ECO_ROUNDS (4
+# unless set). Each round repairs on the extraction of the last one's routes, since the estimate
+# of the changed nets misses: on trial 21's database the first round's repairs reported setup
+# met, and its route was extracted at -0.842 ns; the second round took that to -0.589 ns.
 if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
   puts "eco: nothing to repair"
   file copy -force $::env(RESULTS_DIR)/5_2_detail.odb $::env(RESULTS_DIR)/5_2_route.odb
@@ -263,7 +263,7 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
   set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  set last [expr {[info exists ::env(CCM_ECO_ROUNDS)] ? $::env(CCM_ECO_ROUNDS) : 2}]
+  set last [expr {[info exists ::env(CCM_ECO_ROUNDS)] ? $::env(CCM_ECO_ROUNDS) : 4}]
   for {set round 1} {$round <= $last} {incr round} {
     ccm_eco_round $round $arguments $kept_rounds
     check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
@@ -271,8 +271,15 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
     orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
     # the written database extracted in a process of its own, as before the repairs
     ccm_eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_2_eco_round$round
+    set before [list $setup $hold [expr {$slew + $capacitance}]]
     lassign [ccm_eco_figures "after round $round"] setup hold slew capacitance
     if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
+      break
+    }
+    lassign $before setup_before hold_before electrical_before
+    if {$setup < $setup_before + 0.01 && $hold < $hold_before + 0.01
+        && $slew + $capacitance >= $electrical_before} {
+      puts "eco: round $round gained nothing, no further round"
       break
     }
   }
