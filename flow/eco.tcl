@@ -23,6 +23,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_detail.odb 5_1_grt.sdc
 source $::env(CCM_FLOW_DIR)/plan.tcl
+# Instances named after nets (the SRAM clock buffers and clock splits) are renamed first, as
+# in the finish stage: the extraction names a net's nodes NET:N, and with an instance of the
+# same name read_spef takes them for its pins (938 STA-1652 warnings on trial 21's clock nets).
+source $::env(CCM_FLOW_DIR)/final_names.tcl
 
 # port delays follow the built tree, as in the clock-tree and global-route steps
 set ::clock_tree_built 1
@@ -36,6 +40,7 @@ proc ccm_eco_extract {odb name} {
   set script $::env(RESULTS_DIR)/$name.tcl
   set f [open $script w]
   puts $f "read_db $odb"
+  puts $f "source $::env(CCM_FLOW_DIR)/final_names.tcl"
   puts $f "define_process_corner -ext_model_index 0 X"
   puts $f "extract_parasitics -ext_model_file $::env(RCX_RULES)"
   puts $f "write_spef $spef"
@@ -95,6 +100,111 @@ proc ccm_eco_violation_nets {report} {
   return [dict keys $names]
 }
 
+# The slew, capacitance and fanout violations read on the extraction, from report_check_types
+proc ccm_eco_violators {} {
+  set report $::env(REPORTS_DIR)/eco_violators.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set f [open $report]
+  set lines [split [read $f] "\n"]
+  close $f
+  set kind ""
+  set found {}
+  foreach line $lines {
+    if {[regexp {^max (slew|capacitance|fanout)$} $line all word]} {
+      set kind $word
+    } elseif {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line all name]} {
+      if {$kind eq ""} {
+        utl::error FLW 133 "eco: violator line outside a section in $report: $line"
+      }
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        utl::error FLW 134 "eco: no pin $name from $report"
+      }
+      lappend found [list $kind $pin]
+    } elseif {[string trim $line] ne "" && ![regexp {^(Pin|-+)} $line]} {
+      utl::error FLW 135 "eco: line not read in $report: $line"
+    }
+  }
+  return $found
+}
+
+# A pin of the iterm's cell, moved off a macro's edge by the given distance, in microns
+proc ccm_eco_beside {iterm distance} {
+  lassign [$iterm getAvgXY] ok x y
+  set inst [$iterm getInst]
+  if {[$inst isBlock]} {
+    set box [$inst getBBox]
+    set dx [expr {min($x - [$box xMin], [$box xMax] - $x)}]
+    set dy [expr {min($y - [$box yMin], [$box yMax] - $y)}]
+    set step [ccm_dbu $distance]
+    if {$dy <= $dx} {
+      set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $step : [$box yMax] + $step}]
+    } else {
+      set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - $step : [$box xMax] + $step}]
+    }
+  }
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# The repair of the violations that the resizer leaves on extracted nets: repair_design reads
+# them and changes nothing (on trial 21's database after two rounds it found 43 slew and 69
+# capacitance violations inside its margins and inserted no buffer), and it never splits a net
+# whose loads are macro pins (two SRAM bit-mask nets with 15 loads each stayed over the fanout
+# limit of 8). A macro input with too slow a slew gets a buffer of its own beside its pin, a
+# driver over its capacitance or slew limit a strong buffer beside it that takes its loads, and
+# a driver over the fanout limit one buffer for each group of loads, grouped along the row.
+proc ccm_eco_electrical {round} {
+  set block [ord::get_db_block]
+  set count 0
+  set done {}
+  foreach violator [ccm_eco_violators] {
+    lassign $violator kind pin
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $done [$net getName]]} {
+      continue
+    }
+    set name [$net getName]
+    set sta_net [sta::find_net $name]
+    if {$kind eq "fanout"} {
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lassign [$load getAvgXY] ok x y
+          lappend loads [list $x $load]
+        }
+      }
+      set limit [expr {int([sta::max_fanout_check_limit])}]
+      set loads [lsort -integer -index 0 $loads]
+      for {set first 0} {$first < [llength $loads]} {incr first $limit} {
+        set group [lmap load [lrange $loads $first [expr {$first + $limit - 1}]] {lindex $load 1}]
+        lassign [ccm_eco_beside [lindex $group [expr {[llength $group] / 2}]] 5.0] x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -location [list $x $y] -net $sta_net \
+          -load_pins [lmap load $group {sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"}] \
+          -buffer_name eco${round}_fanout -net_name eco${round}_fanout_net
+        incr count
+      }
+    } elseif {[$iterm isInputSignal]} {
+      lassign [ccm_eco_beside $iterm 5.0] x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -location [list $x $y] -load_pins $pin \
+        -buffer_name eco${round}_load -net_name eco${round}_load_net
+      incr count
+      continue
+    } else {
+      lassign [ccm_eco_beside $iterm 3.0] x y
+      insert_buffer -buffer_cell sg13g2_buf_8 -location [list $x $y] -net $sta_net \
+        -buffer_name eco${round}_drive -net_name eco${round}_drive_net
+      incr count
+    }
+    dict set done $name 1
+  }
+  puts "eco round $round: $count buffers for the slew, capacitance and fanout violations left"
+}
+
 if {![grt::have_routes]} {
   utl::error FLW 130 "eco: the routed database carries no global routes to route changes incrementally"
 }
@@ -137,6 +247,7 @@ proc ccm_eco_round {round arguments kept_rounds} {
   # and after its route 75 slew and 72 capacitance violations were left.
   set ::env(SLEW_MARGIN) 20
   set ::env(CAP_MARGIN) 20
+  ccm_eco_electrical $round
   repair_design_helper
   # Setup is repaired to the extracted figures themselves. Hold gets a margin, because the
   # detailed route after the repairs moves hold slack: in run 17 the ECO's hold repair was
@@ -264,6 +375,11 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   set last [expr {[info exists ::env(CCM_ECO_ROUNDS)] ? $::env(CCM_ECO_ROUNDS) : 4}]
+  # A round can end worse than the one before (on trial 21's database the third round went from
+  # -0.589 to -0.922 ns), so each round's database is kept when it is the best so far, by the sum
+  # of setup and hold misses and then by the count of slew and capacitance violations.
+  set best_score {}
+  set best_round 0
   for {set round 1} {$round <= $last} {incr round} {
     ccm_eco_round $round $arguments $kept_rounds
     check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
@@ -273,6 +389,13 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
     ccm_eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_2_eco_round$round
     set before [list $setup $hold [expr {$slew + $capacitance}]]
     lassign [ccm_eco_figures "after round $round"] setup hold slew capacitance
+    set score [list [expr {min($setup, 0.0) + min($hold, 0.0)}] [expr {$slew + $capacitance}]]
+    if {$best_round == 0 || [lindex $score 0] > [lindex $best_score 0] + 0.001
+        || ([lindex $score 0] > [lindex $best_score 0] - 0.001 && [lindex $score 1] < [lindex $best_score 1])} {
+      set best_score $score
+      set best_round $round
+      file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_eco_best.odb
+    }
     if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
       break
     }
@@ -283,4 +406,9 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
       break
     }
   }
+  if {$best_round != $round} {
+    puts "eco: the database of round $best_round is kept, the best of the rounds"
+    file copy -force $::env(RESULTS_DIR)/5_2_eco_best.odb $::env(RESULTS_DIR)/5_2_route.odb
+  }
+  file delete $::env(RESULTS_DIR)/5_2_eco_best.odb
 }
