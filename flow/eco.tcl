@@ -112,7 +112,7 @@ proc ccm_eco_violators {} {
   foreach line $lines {
     if {[regexp {^max (slew|capacitance|fanout)$} $line all word]} {
       set kind $word
-    } elseif {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line all name]} {
+    } elseif {[regexp {^(\S+)\s.*\(VIOLATED\)$} $line all name]} {
       if {$kind eq ""} {
         utl::error FLW 133 "eco: violator line outside a section in $report: $line"
       }
@@ -247,8 +247,8 @@ proc ccm_eco_round {round arguments kept_rounds} {
   # and after its route 75 slew and 72 capacitance violations were left.
   set ::env(SLEW_MARGIN) 20
   set ::env(CAP_MARGIN) 20
-  ccm_eco_electrical $round
   repair_design_helper
+  ccm_eco_electrical $round
   # Setup is repaired to the extracted figures themselves. Hold gets a margin, because the
   # detailed route after the repairs moves hold slack: in run 17 the ECO's hold repair was
   # followed by -0.023 ns after its route on the flow's extraction and -0.005 ns at sign-off.
