@@ -123,6 +123,9 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
     towers, trial
 21  clock taps round the       c2d8074  detailed route -1.15    \-        \-       \-       0     \-
     towers, trial
+22  clock taps, ECO rounds     184800b  detailed route -1.15    \-        -0.359   0 / 4    0     \-
+22  clock taps, ECO rounds     3695ce4  ECO            -0.40    \-        0.052    \-       0     \-
+22  clock taps, ECO rounds     3695ce4  sign-off       -0.91    -11.5     0.035    \-       0     \-
 === ========================== ======== ============== ======== ========= ======== ======== ===== ===========
 
 Records:
@@ -146,3 +149,4 @@ Records:
 - :doc:`17-tower-top-spread-eco`
 - :doc:`18-clock-rule-eco-margins`
 - :doc:`20-eco-kept-wires`
+- :doc:`22-clock-taps-eco-rounds`

@@ -12,24 +12,22 @@ registers are in [doc/interface.rst](doc/interface.rst), the plan's review is in
 
 ![Routed layout](doc/ccm_routed.png)
 
-The routed layout of the towers floorplan, from run 20 (stages to detailed routing at commit 00305ee, ECO
-at 8c2c75a): SRAMs dark, apply unit red, statistics blue, luma yellow, control violet, AHB slave pink,
+The routed layout of the towers floorplan, from run 22 (stages to detailed routing at commit 184800b, ECO
+at 3695ce4): SRAMs dark, apply unit red, statistics blue, luma yellow, control violet, AHB slave pink,
 BIST green; cells without a unit name grey. The north row stands on the north edge, the two towers on the
 south edge with the courtyard between them. The placed layout is in [doc/ccm_placed.png](doc/ccm_placed.png).
 
-**The block is not signed off.** Run 20 ([runs/20](runs/20-eco-kept-wires.rst)) ran `make signoff` from
-a clean checkout with the RC table fitted to run 18 and the clock-net split, and with an ECO that routes
-only the nets it changes beside the kept wires. Its first ECO version stopped on a router error, and
-`make signoff` was started again in the same checkout with the corrected ECO, every earlier stage being
-found up to date. The ECO ended in 54 minutes, where run 18's whole-block ECO route had not converged in
-2.5 hours. Sign-off of run 20: setup -2.17 ns at slow in `func` (104 endpoints; run 18 without the ECO:
--4.32 ns, 264), met at typical and fast and in `shift`; hold -0.011 ns at fast on one SRAM input, met at
-slow; slew over the limit on 41 SRAM input pins at slow, capacitance on 22 pins, two buffers with fanout
-15 on the SRAMs' bit-mask nets; one net over the antenna ratio (214 against 200); clock pin slew 301 ps
-at typical on 2 pins and three port registers 0.55 ns from the mean arrival. Routing, LVS, IR drop and
-the power grid pass, and the kit's DRC deck finds no marker (metal density not checked by sign-off). The
-hand-off views were built from run 20's final database and every one was read back. Release 1.0 is not
-made. Every open item is in [signoff/pending](signoff/pending).
+**The block is not signed off.** Run 22 ([runs/22](runs/22-clock-taps-eco-rounds.rst)) ran `make signoff`
+from a clean checkout of commit 184800b, with clock taps that avoid detours round the towers; its ECO,
+changed in `flow/eco.tcl` only while the run waited, ran at 3695ce4 in four rounds with placement
+estimates, its own step for the slew, capacitance and fanout violations that the resizer leaves, and the
+best round kept. Sign-off of run 22: setup -0.910 ns at slow in `func` (50 endpoints; run 20: -2.17 ns,
+104), met at typical and fast and in `shift`; hold met; slew over the limit on 9 SRAM input pins at slow
+and capacitance on 18 pins; clock pin slew 680 ps at typical on 2 pins behind u_gg's capture gate. Port
+register skew, fanout, antennas, routing, LVS, IR drop, the power grid and the kit's DRC deck pass. The
+hand-off views were built from run 22's final database and every one was read back. The figures in the
+tables below are still those of run 20 where run 22 is not named. Release 1.0 is not made. Every open
+item is in [signoff/pending](signoff/pending).
 
 ## RTL freeze
 
