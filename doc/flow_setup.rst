@@ -109,13 +109,17 @@ After detailed routing, the ECO stage (``flow/eco.tcl``) repairs slack, slew and
 parasitics extracted from the routed wires, locks every unchanged cell while the new and resized cells
 are legalized, gives the changed nets new global routes, and routes only those nets again in detail
 beside the kept wires, with up to four antenna rounds. Nets that the router's last report still names
-are taken out and routed again, at most twice. A second round repairs on the extraction of the first
-round's routes, if anything is left. The extraction runs in an OpenROAD process of its own on the written
-database, because extraction in the ECO's own session orders every wire into branches and drops the
-router's patches, and the first round of a route beside wires so rewritten counted over 500,000
-violations (``runs/17``). No parasitics are estimated in the ECO's session: a placement estimate under
-the extraction made a first round end 1.1 ns worse on run 18's database, and estimates from the global
-routes stopped run 20's hold repair on ``GRT-0232`` (``runs/20``). Run 18's ECO took out every signal
+are taken out and routed again, at most twice. After ``repair_design``, a step of its own buffers what
+the resizer leaves on extracted nets: a buffer beside each SRAM input with too slow a slew, a strong one
+beside each driver over its capacitance or slew limit, and one for each group of 8 loads of a net over
+the fanout limit. Rounds follow, each on the extraction of the last one's routes, up to four or until one
+gains nothing, and the best round's database is kept. The extraction runs in an OpenROAD process of its
+own on the written database, because extraction in the ECO's own session orders every wire into branches
+and drops the router's patches, and the first round of a route beside wires so rewritten counted over
+500,000 violations (``runs/17``). Parasitics are estimated from the placement under the extraction, so
+that the resizer estimates the nets it changes; without the estimate it took them as wires without load,
+and the first round on run 22's database ended at -1.131 ns against -0.742 ns (``runs/22``). Estimates
+from the global routes stopped run 20's hold repair on ``GRT-0232`` (``runs/20``). Run 18's ECO took out every signal
 wire and routed the whole block again; it had 68 violations left after 16 rounds and took 2.5 hours.
 Run 20's ECO routed its 1,135 changed nets in 54 minutes at 8 threads. If the detailed router stops on
 the kept wires, the stage falls back to the whole-block route. A failed ECO leaves the detailed router's
