@@ -118,7 +118,7 @@ own on the written database, because extraction in the ECO's own session orders 
 and drops the router's patches, and the first round of a route beside wires so rewritten counted over
 500,000 violations (``runs/17``). Parasitics are estimated from the placement under the extraction, so
 that the resizer estimates the nets it changes; without the estimate it took them as wires without load,
-and the first round on run 22's database ended at -1.131 ns against -0.742 ns (``runs/22``). Estimates
+and the first round on run 22's database ended at -1.131 ns against -0.842 ns (``runs/22``). Estimates
 from the global routes stopped run 20's hold repair on ``GRT-0232`` (``runs/20``). Run 18's ECO took out every signal
 wire and routed the whole block again; it had 68 violations left after 16 rounds and took 2.5 hours.
 Run 20's ECO routed its 1,135 changed nets in 54 minutes at 8 threads. If the detailed router stops on
