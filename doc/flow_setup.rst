@@ -212,9 +212,17 @@ Via resistance is the technology LEF's: 20 ohm a cut on Via1 to Via4, 4 ohm on T
 TopVia2. That is ten times the platform's table on Via1 to Via4. Before routing, signal wires take the
 average of Metal2 to Metal5 and clock wires that of Metal4 and Metal5.
 
-Parasitics are extracted with the platform's ``rcx_patterns.rules``, which hold a single model. Every
-corner therefore has the same resistances and capacitances, and the corners differ in their Liberty
-views only.
+The table above is the nominal. Sign-off extracts once with the same rules and times the slow corner
+with max RC and the fast corner with min RC: its parasitics files are that one extraction with
+``*C_UNIT 1.12 PF`` at slow and ``0.88 PF`` at fast, resistance unscaled. ``setRC.tcl`` therefore sets each
+layer's capacitance at each corner as the nominal times ``CAP_SCALE`` of the generator (slow 1.12, fast
+0.88, any other corner 1.0), for the estimates before routing, and defines ``ccm_read_spef``, which
+reads an extracted SPEF at each corner with the corner's scale in its ``*C_UNIT`` line. The ECO, ``make
+clock-report`` and ``make rc-correlation`` read their extraction through it, and ``make handoff`` writes
+each corner's SPEF scaled (``adjust_rc``). Up to run 23 the flow estimated and extracted at nominal at
+both corners, and its last timing read about 0.5 ns better than sign-off's at slow (run 22: setup -0.40
+against -0.91 ns in the flow's final report and in sign-off, and no slew or capacitance miss in the
+ECO's last extraction where sign-off found 9 and 18 pins).
 
 Corners
 -------

@@ -170,9 +170,10 @@ Parasitics
 ----------
 
 Each SPEF file comes from OpenRCX with the kit's ``rcx_patterns.rules``, coupling capacitance below 0.1 fF
-grounded. The rules hold a single model, so the three files carry the same resistances and capacitances,
-and the corners differ in their Liberty models only. A chip that times with corner RC must scale them
-itself.
+grounded. The rules hold a single model, so each corner's file is that one extraction with its
+capacitance scaled to the corner as sign-off scales it: 1.12 at slow (max RC), 1.0 at typical and 0.88
+at fast (min RC), resistance as extracted (``ccm_cap_scale`` in the flow set-up's ``setRC.tcl``,
+``adjust_rc`` in ``flow/handoff.tcl``). A chip that times with these files must not scale them again.
 
 Constraints
 -----------

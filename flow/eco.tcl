@@ -50,9 +50,8 @@ proc ccm_eco_extract {odb name} {
   if {![file exists $spef]} {
     utl::error FLW 132 "eco: extraction of $odb wrote no $spef"
   }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+  # at each corner with the capacitance scale that sign-off gives it (setRC.tcl)
+  ccm_read_spef $spef {slow fast}
 }
 
 proc ccm_eco_figures {label} {

@@ -45,9 +45,15 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(CCM_VIEW_ODB)
 
-# The kit's rules hold a single model, index 0, so every corner is extracted with it.
+# The kit's rules hold a single model, index 0, so every corner is extracted with it, and
+# the capacitance is then scaled to the corner as sign-off scales it (max RC at slow, min RC
+# at fast; ccm_cap_scale in the flow set-up's setRC.tcl), resistance as extracted.
+source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set scale [ccm_cap_scale $corner]
+adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+puts "parasitics of $corner: capacitance scaled by $scale"
 write_spef $out/ccm_$corner.spef
 
 # an unrouted block only draws a warning and no file

@@ -123,14 +123,17 @@ proc ccm_detour {x1 y1 x2 y2} {
 # delaybuf_12_clk round the west tower's strips to u_gg's SRAM clock buffer took 1.3 ns, and
 # u_gg's capture gate, fed the same way, clocked its registers 1.5 ns after the mean. A net
 # takes a new load only while it has room under the fanout limit of 8.
+# Nets in ::ccm_tap_exclude are never offered, so that a tree buffer is not hung below itself.
 set ::ccm_tap_room 8
+set ::ccm_tap_exclude {}
 proc ccm_ranked_taps {x y wanted delay current} {
   set ranked {}
   foreach tap $::ccm_taps {
     set output [ccm_output $tap]
     set net [$output getNet]
     set arrival [dict get $::ccm_tap_arrivals [$tap getName]]
-    if {$arrival eq "" || ($net ne $current && [llength [$net getITerms]] > $::ccm_tap_room)} {
+    if {$arrival eq "" || $net in $::ccm_tap_exclude
+        || ($net ne $current && [llength [$net getITerms]] > $::ccm_tap_room)} {
       continue
     }
     lassign [ccm_iterm_center $output] tap_x tap_y
@@ -153,6 +156,81 @@ proc ccm_move {iterm net} {
   $iterm connect $net
   return 1
 }
+
+# the nets that a tree buffer or gate feeds, through buffers and gates
+proc ccm_downstream_nets {inst} {
+  set found {}
+  set nets [list [[ccm_output $inst] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || $net in $found} {
+      continue
+    }
+    lappend found $net
+    foreach load [ccm_loads $net] {
+      if {[ccm_is_buffer $load] || [ccm_is_clock_gate $load]} {
+        lappend nets [[ccm_output $load] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# tree wires round a macro
+# The tree builder places its buffers by the sinks' positions and its blockages, not by the
+# routes round a strip, so a buffer can stand on one side of a strip and its loads on the
+# other. In run 22,
+# clkbuf_6_3_0_clk_regs stood north of the west tower's u_wc and u_bsr and fed four leaf
+# buffers in channel W, south of them: the routed net had 0.56 pF of wire, and at global route
+# the leaves' registers were clocked 1.1 ns late at fast (hold -0.61 ns on the BIST read-back
+# from u_wc). The placement estimate does not see such a wire. Each free tree buffer whose
+# input wire must go round a macro is hung on the free tree net, on its own side, that gives
+# the arrival that the estimate gives it now, so the tree stays balanced as it was built.
+proc ccm_untangle_tree {} {
+  # every arrival is read before the first move
+  set found {}
+  foreach tap $::ccm_taps {
+    set input [$tap findITerm A]
+    set net [$input getNet]
+    set driver [ccm_net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [ccm_iterm_center $driver] driver_x driver_y
+    lassign [ccm_iterm_center $input] x y
+    set detour [ccm_detour $driver_x $driver_y $x $y]
+    if {$detour == 0.0} {
+      continue
+    }
+    set here [ccm_arrival [ccm_sta_pin $input] slow]
+    set there [ccm_arrival [ccm_sta_pin $driver] slow]
+    if {$here eq "" || $there eq ""} {
+      utl::error FLW 84 "clock tree: no arrival at [$tap getName] or its driver"
+    }
+    lappend found [list $tap $net $x $y $here [expr {$here - $there}] $detour]
+  }
+  set moved 0
+  foreach entry $found {
+    lassign $entry tap net x y here delay detour
+    set ::ccm_tap_exclude [ccm_downstream_nets $tap]
+    set best [ccm_best_tap $x $y $here $delay $net]
+    set ::ccm_tap_exclude {}
+    if {$best eq "" || $best eq $net} {
+      puts [format "clock tree: %s is %.0f um round a macro from its driver, no better net" \
+        [$tap getName] $detour]
+      continue
+    }
+    lassign [ccm_iterm_center [ccm_net_driver $best]] new_x new_y
+    puts [format "clock tree: %s moved from %s (%.0f um round a macro) to %s (%.0f um)" \
+      [$tap getName] [$net getName] $detour [$best getName] [ccm_detour $new_x $new_y $x $y]]
+    incr moved [ccm_move [$tap findITerm A] $best]
+  }
+  return $moved
+}
+puts "clock tree: [ccm_untangle_tree] buffers moved off wires round a macro"
+estimate_parasitics -placement
+# the gated branches below read arrivals, which the moves have made stale
+sta::worst_slack_cmd max
 
 # gated branches
 # The tree builder balances each gate's registers against the free ones only roughly. A

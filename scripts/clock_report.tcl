@@ -45,8 +45,10 @@ write_spef $work/routed.spef
 if {![file exists $work/routed.spef]} {
   fail_now "extraction gave no parasitics"
 }
-foreach corner $corners {
-  read_spef -corner $corner $work/routed.spef
+# read at each corner with the capacitance scale that sign-off gives it (setRC.tcl)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[catch {ccm_read_spef $work/routed.spef $corners} message]} {
+  fail_now "cannot read the extracted parasitics: $message"
 }
 
 # A driver without parasitics counts only when its net has loads, since the tree's dummy

@@ -30,6 +30,9 @@ proc load_block {odb sdc} {
   if {[sta::find_scene slow] eq "NULL"} {
     fail_now "no slow corner in the flow's set-up"
   }
+  if {[info commands ccm_read_spef] eq "" || [info commands ccm_cap_scale] eq ""} {
+    fail_now "the flow's set-up has no corner scales (ccm_read_spef, ccm_cap_scale in setRC.tcl)"
+  }
   set_propagated_clock [all_clocks]
 }
 
@@ -282,7 +285,8 @@ foreach name $columns resistance $fitted_resistance capacitance $fitted_capacita
   set nets [expr {[dict exists $mostly_on $name] ? [dict get $mostly_on $name] : 0}]
   set share [expr {100.0 * [dict get $layer_length $name] / $total_length}]
   set used_resistance [expr {[est::layer_resistance $layer $slow] * 1e-6}]
-  set used_capacitance [expr {[est::layer_capacitance $layer $slow] * 1e9}]
+  # the estimate at slow holds the corner's capacitance scale (setRC.tcl), the extraction none
+  set used_capacitance [expr {[est::layer_capacitance $layer $slow] * 1e9 / [ccm_cap_scale slow]}]
   foreach quantity {R_ohm_um C_fF_um} used [list $used_resistance $used_capacitance] \
       extracted [list $resistance $capacitance] {
     set error -
@@ -313,7 +317,7 @@ puts "[llength $rows] signal nets fitted; a layer is measured on the nets of at 
 run at least half on it, and needs 20 of them"
 
 # path delay at the slow corner, global-route estimate against extraction
-if {[catch {read_spef -corner slow $work/routed.spef} message]} {
+if {[catch {ccm_read_spef $work/routed.spef slow} message]} {
   fail_now "cannot read the extracted parasitics: $message"
 }
 proc find_pin {name} {

@@ -33,6 +33,16 @@ HOLD_CELLS = ["sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd
 # nets that must pass them, and the global router sent the rest over the strips.
 LAYER_ADJUSTMENT = {"Metal2": 0.65, "Metal3": 0.3, "Metal4": 0.15, "Metal5": 0.15}
 
+# Wire capacitance by corner, against the extraction rules' nominal. Sign-off extracts once
+# with the same rules and times the slow corner with max RC and the fast one with min RC
+# ('signoff help timing'): its parasitics files hold the one extraction with *C_UNIT 1.12 PF
+# at slow and 0.88 PF at fast, resistance as extracted. Until run 22 the flow estimated and
+# extracted at nominal for both corners, and its last figures read 0.5 ns better than
+# sign-off's at slow (setup -0.40 against -0.91 ns), with no slew or capacitance miss where
+# sign-off found 9 and 18. The estimates take these scales at each corner, and every routed
+# extraction that the flow times is read at each corner with them (ccm_read_spef).
+CAP_SCALE = {"slow": 1.12, "fast": 0.88}
+
 
 class KitError(Exception):
     pass
@@ -281,25 +291,77 @@ def main():
     if extracted:
         rc += [f"# Layers {', '.join(extracted)} take unit R and C from {args.rc_table.name}, fitted to the",
                "# extraction of this block's routed layout (make rc-table), in place of the above."]
+    unit_rc = []
     for index, layer in enumerate(order, start=1):
         if layer in extracted:
-            rc.append(f"set_layer_rc -layer {layer} -resistance {extracted[layer][0]:.6g} "
-                      f"-capacitance {extracted[layer][1]:.6g}")
+            unit_rc.append((layer, extracted[layer][0], extracted[layer][1]))
             continue
         if layer in correlated and layer != "Metal1":
             capacitance = correlated[layer][1]
         else:
             props = layers[layer]
             capacitance = float(props["CPERSQDIST"]) * float(props["WIDTH"]) + 2 * float(props["EDGECAPACITANCE"])
-        rc.append(f"set_layer_rc -layer {layer} -resistance {resistance[index]:.6g} -capacitance {capacitance:.6g}")
+        unit_rc.append((layer, resistance[index], capacitance))
     for via in VIA_LAYERS:
         if "RESISTANCE" not in layers.get(via, {}):
             raise KitError(f"{via} has no resistance in the technology LEF")
         rc.append(f"set_layer_rc -via {via} -resistance {float(layers[via]['RESISTANCE']) / 1000:.6g}")
+    scales = " ".join(f"{corner} {scale}" for corner, scale in CAP_SCALE.items())
     rc += ["",
-           "# wires before routing: the signal layers' average, clocks on the upper pair",
-           f"set_wire_rc -signal -layers {{{' '.join(SIGNAL_LAYERS[1:])}}}",
-           "set_wire_rc -clock -layers {Metal4 Metal5}", ""]
+           "# Wire capacitance at each corner is the nominal above times the corner's scale, as",
+           "# sign-off times it: max RC at slow, min RC at fast, resistance unscaled. A corner that",
+           "# is not listed takes the nominal.",
+           f"set ::ccm_cap_scale {{{scales}}}",
+           "proc ccm_cap_scale {corner} {",
+           "  if {[dict exists $::ccm_cap_scale $corner]} {",
+           "    return [dict get $::ccm_cap_scale $corner]",
+           "  }",
+           "  return 1.0",
+           "}",
+           "foreach ccm_corner [sta::scenes] {",
+           "  set ccm_scale [ccm_cap_scale $ccm_corner]"]
+    for layer, res, cap in unit_rc:
+        rc.append(f"  set_layer_rc -corner $ccm_corner -layer {layer} -resistance {res:.6g} "
+                  f"-capacitance [expr {{{cap:.6g} * $ccm_scale}}]")
+    rc += ["  # wires before routing: the signal layers' average, clocks on the upper pair",
+           f"  set_wire_rc -corner $ccm_corner -signal -layers {{{' '.join(SIGNAL_LAYERS[1:])}}}",
+           "  set_wire_rc -corner $ccm_corner -clock -layers {Metal4 Metal5}",
+           "}",
+           "",
+           "# An extracted SPEF read at each corner, its capacitance unit scaled for the corner, as",
+           "# sign-off reads its own. A scaled copy is written beside the file for each such corner.",
+           "proc ccm_read_spef {spef {corners {}}} {",
+           "  if {![llength $corners]} {",
+           "    set corners [sta::scenes]",
+           "  }",
+           "  foreach corner $corners {",
+           "    set scale [ccm_cap_scale $corner]",
+           "    if {$scale == 1.0} {",
+           "      read_spef -corner $corner $spef",
+           "      continue",
+           "    }",
+           "    set input [open $spef]",
+           "    set copy [file rootname $spef].$corner.spef",
+           "    set output [open $copy w]",
+           "    set found 0",
+           "    while {[gets $input line] >= 0} {",
+           "      if {[regexp {^\\*C_UNIT\\s+(\\S+)\\s+(\\S+)\\s*$} $line -> value unit]} {",
+           "        puts $output \"*C_UNIT [expr {$value * $scale}] $unit\"",
+           "        set found 1",
+           "        break",
+           "      }",
+           "      puts $output $line",
+           "    }",
+           "    fcopy $input $output",
+           "    close $input",
+           "    close $output",
+           "    if {!$found} {",
+           "      error \"ccm_read_spef: no *C_UNIT line in $spef\"",
+           "    }",
+           "    read_spef -corner $corner $copy",
+           "  }",
+           "}",
+           ""]
     write(out / "setRC.tcl", "\n".join(rc))
 
     lines = [f"# pitches from the kit's {tool.name}/tracks.info, which match the cells' pin grid",
