@@ -179,55 +179,66 @@ proc ccm_downstream_nets {inst} {
 # tree wires round a macro
 # The tree builder places its buffers by the sinks' positions and its blockages, not by the
 # routes round a strip, so a buffer can stand on one side of a strip and its loads on the
-# other. In run 22,
-# clkbuf_6_3_0_clk_regs stood north of the west tower's u_wc and u_bsr and fed four leaf
-# buffers in channel W, south of them: the routed net had 0.56 pF of wire, and at global route
-# the leaves' registers were clocked 1.1 ns late at fast (hold -0.61 ns on the BIST read-back
-# from u_wc). The placement estimate does not see such a wire. Each free tree buffer whose
-# input wire must go round a macro is hung on the free tree net, on its own side, that gives
-# the arrival that the estimate gives it now, so the tree stays balanced as it was built.
+# other. In run 22, clkbuf_6_3_0_clk_regs and clkbuf_6_2_0_clk_regs stood north of the west
+# tower's u_wc and u_bsr and fed eight leaf buffers and the register u_stats.u_gg.read_done in
+# channel W, south of them: the routed nets had 0.56 and 0.39 pF of wire, the leaves'
+# registers were clocked 1.1 ns late at fast at global route (hold -0.61 ns on the BIST
+# read-back from u_wc), and read_done's clock pin had a slew of 680 ps at typical at sign-off.
+# The placement estimate does not see such a wire. Each load of a free tree net (a buffer, a
+# gate or a register) whose wire from the driver must go round a macro is hung on the free tree
+# net, on its own side, that gives the arrival that the estimate gives it now, so the tree
+# stays balanced as it was built. Dummy loads, which drive nothing, stay.
 proc ccm_untangle_tree {} {
   # every arrival is read before the first move
   set found {}
   foreach tap $::ccm_taps {
-    set input [$tap findITerm A]
-    set net [$input getNet]
-    set driver [ccm_net_driver $net]
-    if {$driver eq "NULL"} {
-      continue
+    set output [ccm_output $tap]
+    set net [$output getNet]
+    lassign [ccm_iterm_center $output] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {([ccm_is_buffer $load] || [ccm_is_clock_gate $load]) && [[ccm_output $load] getNet] eq "NULL"} {
+        continue
+      }
+      lassign [ccm_iterm_center $iterm] x y
+      set detour [ccm_detour $driver_x $driver_y $x $y]
+      if {$detour == 0.0} {
+        continue
+      }
+      set here [ccm_arrival [ccm_sta_pin $iterm] slow]
+      set there [ccm_arrival [ccm_sta_pin $output] slow]
+      if {$here eq "" || $there eq ""} {
+        utl::error FLW 84 "clock tree: no arrival at [$load getName] or at its driver [$tap getName]"
+      }
+      lappend found [list $iterm $net $x $y $here [expr {$here - $there}] $detour]
     }
-    lassign [ccm_iterm_center $driver] driver_x driver_y
-    lassign [ccm_iterm_center $input] x y
-    set detour [ccm_detour $driver_x $driver_y $x $y]
-    if {$detour == 0.0} {
-      continue
-    }
-    set here [ccm_arrival [ccm_sta_pin $input] slow]
-    set there [ccm_arrival [ccm_sta_pin $driver] slow]
-    if {$here eq "" || $there eq ""} {
-      utl::error FLW 84 "clock tree: no arrival at [$tap getName] or its driver"
-    }
-    lappend found [list $tap $net $x $y $here [expr {$here - $there}] $detour]
   }
   set moved 0
   foreach entry $found {
-    lassign $entry tap net x y here delay detour
-    set ::ccm_tap_exclude [ccm_downstream_nets $tap]
+    lassign $entry iterm net x y here delay detour
+    set load [$iterm getInst]
+    set ::ccm_tap_exclude {}
+    if {[ccm_is_buffer $load] || [ccm_is_clock_gate $load]} {
+      set ::ccm_tap_exclude [ccm_downstream_nets $load]
+    }
     set best [ccm_best_tap $x $y $here $delay $net]
     set ::ccm_tap_exclude {}
+    set name "[$load getName]/[[$iterm getMTerm] getName]"
     if {$best eq "" || $best eq $net} {
-      puts [format "clock tree: %s is %.0f um round a macro from its driver, no better net" \
-        [$tap getName] $detour]
+      puts [format "clock tree: %s is %.0f um round a macro from its driver, no better net" $name $detour]
       continue
     }
     lassign [ccm_iterm_center [ccm_net_driver $best]] new_x new_y
     puts [format "clock tree: %s moved from %s (%.0f um round a macro) to %s (%.0f um)" \
-      [$tap getName] [$net getName] $detour [$best getName] [ccm_detour $new_x $new_y $x $y]]
-    incr moved [ccm_move [$tap findITerm A] $best]
+      $name [$net getName] $detour [$best getName] [ccm_detour $new_x $new_y $x $y]]
+    incr moved [ccm_move $iterm $best]
   }
   return $moved
 }
-puts "clock tree: [ccm_untangle_tree] buffers moved off wires round a macro"
+puts "clock tree: [ccm_untangle_tree] loads moved off wires round a macro"
 estimate_parasitics -placement
 # the gated branches below read arrivals, which the moves have made stale
 sta::worst_slack_cmd max
