@@ -483,3 +483,15 @@ the 0.39 ns clock-to-output of a neighbouring scan flip-flop this meets the data
 of about 1.0 ns at slow without delay cells, and gives the same time back to the read path. Address and data
 setup is negative, but ``A_MEN``, ``A_WEN`` and ``A_REN`` need up to 0.85 ns of setup, so those paths are
 budgeted with the offset and that setup.
+
+The tree builder places its buffers by the sinks' positions and the macro blockages, but not by the
+routes round a strip, and the placement estimate sees no such route. ``flow/post_cts.tcl`` therefore
+works on the built tree in this order: it splits every clock net over the fanout limit of 8; it moves
+each load of a free tree net (buffer, gate or register) whose wire from its driver must go round a strip
+to the free tree net on the load's own side that gives the same estimated arrival (from commit cc752e1;
+in run 22 two tree buffers north of ``u_wc`` and ``u_bsr`` fed eight leaf buffers and a register in
+channel W through 0.56 and 0.39 pF of routed wire, clocking those registers up to 1.1 ns late at fast
+and leaving 680 ps of clock slew at typical on ``u_stats.u_gg.read_done``); it moves each clock gate
+whose registers are off the free registers' mean by more than 0.08 ns at slow, or whose own wire goes
+round a strip; and it gives each SRAM a clock buffer beside its clock pins, fed from the tap that sets
+its lead.
