@@ -19,13 +19,6 @@ if {![info exists ::env(CCM_SCAN_FREE)]} {
   # scan shift and test mode are off in functional operation. The flow leaves both free
   # (CCM_SCAN_FREE) so that its repairs see the shift paths too.
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-} else {
-  # The flow leaves both ports free only so that its repairs see the functional and the shift
-  # data path of every scan flop. A path that starts at either port exists in neither mode,
-  # since sign-off holds both constant (0 here, 1 in ccm_shift.sdc), so the flow does not time
-  # it: in run 22 such paths (test_mode through the reset gating, scan_en to the scan-enable
-  # pins) held the flow's worst recovery and removal places, and its repairs worked on them.
-  set_false_path -from [get_ports {scan_en test_mode}]
 }
 
 # drivers and loads

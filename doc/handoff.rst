@@ -105,10 +105,8 @@ It holds nothing of the SDC's port delays, loads, clock uncertainty or derates, 
 its own constraints. Setup and hold count from the clock edge at the block's clock port, while the port
 budgets of ``ccm_func.sdc`` count from the mean clock arrival at the block's registers. The chip's clock tree
 must therefore deliver ``clk`` and ``hclk`` to the block earlier than to its own registers by the block's
-insertion delay. The flow leaves ``scan_en`` and ``test_mode`` free, so the models also contain the scan
-shift paths. From run 24 on, the flow does not time paths that start at ``scan_en`` or
-``test_mode`` themselves (both are constant in either mode), so models built from then on hold no setup or
-hold for those two ports; the table below is from run 22, before that change.
+insertion delay. Note that the flow leaves ``scan_en`` and ``test_mode`` free, so the models also contain
+the scan shift paths.
 
 The chip must time the models with propagated clocks, or with one corner in each session. With ideal
 clocks, OpenSTA removes each model's clock tree delay from its arcs, and with the three models in one
