@@ -20,7 +20,16 @@ export ADDITIONAL_GDS = $(MACRO_GDS)
 export SYNTH_HDL_FRONTEND = slang
 export ADDITIONAL_LIBS = $(MACRO_SLOW_LIBS)
 export SYNTH_HIERARCHICAL = 0
+# ABC's area script: its speed script (ABC_AREA = 0) gave 47,728 cells against 42,326, and the
+# global route then overflowed at 15 places, with setup -3.62 ns before the repairs against
+# -1.06 (runs/24).
 export ABC_AREA = 1
+# The worst paths were adders and the statistics multiply: yosys mapped the chained adds of the
+# luma access sum and the 28 x 9 multiply as ripple chains (38 and 30 cells deep). Booth
+# encoding and carry-save adder trees (arith_tree) took global route at commit 4ef28d1 from
+# setup -1.97 ns (TNS -39.3) to -0.51 ns (TNS -7.1) at slow, with 40,343 cells against
+# 42,326; arith_tree alone gave -1.78 ns (runs/24).
+export SYNTH_ARGS = -booth -arith_tree
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 
 # floorplan
