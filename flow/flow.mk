@@ -138,14 +138,22 @@ $(CCM_STAMPS)/route: $(CCM_STAMPS)/groute ccm-flow-force
 	  && cp $(CCM_RESULTS)/5_2_route.odb $(CCM_RESULTS)/5_2_detail.odb)
 
 # The ECO on the routed database (flow/eco.tcl), then fill cells. An ECO that fails leaves the
-# detailed router's database to go on unrepaired, so that fill, GDS and sign-off still show
-# the block, and writes eco_failed.txt, which fails make signoff at its end.
+# best of its finished rounds (5_2_eco_best.odb), or else the detailed router's database, to go
+# on, so that fill, GDS and sign-off still show the block, and writes eco_failed.txt, which
+# fails make signoff at its end. In run 24 the detailed router crashed in the ECO's third round
+# (a segmentation fault in pin access), and the fallback then dropped two finished rounds.
 $(CCM_STAMPS)/eco: $(CCM_STAMPS)/route ccm-flow-force
 	$(call ccm_stage,eco,$(CCM_ECO_INPUTS),$(CCM_RESULTS)/5_route.odb,\
 	  rm -f $(CCM_RESULTS)/eco_failed.txt \
+	  && rm -f $(CCM_RESULTS)/5_2_eco_best.odb \
 	  && { $(CCM_ORFS) run RUN_SCRIPT=$(CCM_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco $(CCM_ROUTE_SETTINGS) \
-	    || { echo "eco: failed (see 5_2_eco.log); the detailed-routed database goes on without the ECO" \
-	      | tee $(CCM_RESULTS)/eco_failed.txt && cp $(CCM_RESULTS)/5_2_detail.odb $(CCM_RESULTS)/5_2_route.odb; }; } \
+	    || if [ -f $(CCM_RESULTS)/5_2_eco_best.odb ]; then \
+	      echo "eco: failed (see 5_2_eco.log); the best finished round's database goes on" \
+	        | tee $(CCM_RESULTS)/eco_failed.txt && cp $(CCM_RESULTS)/5_2_eco_best.odb $(CCM_RESULTS)/5_2_route.odb; \
+	    else \
+	      echo "eco: failed (see 5_2_eco.log); the detailed-routed database goes on without the ECO" \
+	        | tee $(CCM_RESULTS)/eco_failed.txt && cp $(CCM_RESULTS)/5_2_detail.odb $(CCM_RESULTS)/5_2_route.odb; \
+	    fi; } \
 	  && $(CCM_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(CCM_STAMPS)/finish: $(CCM_STAMPS)/eco ccm-flow-force
