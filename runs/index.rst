@@ -126,6 +126,14 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
 22  clock taps, ECO rounds     184800b  detailed route -1.15    \-        -0.359   0 / 4    0     \-
 22  clock taps, ECO rounds     3695ce4  ECO            -0.40    \-        0.052    \-       0     \-
 22  clock taps, ECO rounds     3695ce4  sign-off       -0.91    -11.5     0.035    \-       0     \-
+23  clean checkout, stopped    876f5d8  detailed route \-       \-        \-       \-       \-    \-
+24a ABC speed script, trial    876f5d8  global route   -3.62    -269      \-       15       \-    \-
+24b Booth and adder trees,     4ef28d1  global route   -0.51    -7.1      -0.09    0        \-    \-
+    trial
+24c adder trees, trial         4ef28d1  global route   -1.78    -33.0     \-       0        \-    \-
+24  corner RC, tree detours    4ef28d1  global route   -1.97    -39.3     0.010    0 / 4    \-    \-
+24  corner RC, tree detours    4ef28d1  ECO round 2    -2.017   \-        0.049    \-       0     \-
+24  corner RC, tree detours    4ef28d1  sign-off STA   -2.017   -20.6     0.049    \-       \-    \-
 === ========================== ======== ============== ======== ========= ======== ======== ===== ===========
 
 Records:
@@ -150,3 +158,4 @@ Records:
 - :doc:`18-clock-rule-eco-margins`
 - :doc:`20-eco-kept-wires`
 - :doc:`22-clock-taps-eco-rounds`
+- :doc:`24-corner-rc-tree-detours` (runs 23 and 24 and the trials 24a to 24c)

@@ -12,22 +12,27 @@ registers are in [doc/interface.rst](doc/interface.rst), the plan's review is in
 
 ![Routed layout](doc/ccm_routed.png)
 
-The routed layout of the towers floorplan, from run 22 (stages to detailed routing at commit 184800b, ECO
-at 3695ce4): SRAMs dark, apply unit red, statistics blue, luma yellow, control violet, AHB slave pink,
-BIST green; cells without a unit name grey. The north row stands on the north edge, the two towers on the
-south edge with the courtyard between them. The placed layout is in [doc/ccm_placed.png](doc/ccm_placed.png).
+The routed layout of the towers floorplan, from run 24 (commit 4ef28d1; the database of its ECO's second
+round, taken on by hand through fill, finish and GDS): SRAMs dark, apply unit red, statistics blue, luma
+yellow, control violet, AHB slave pink, BIST green; cells without a unit name grey. The north row stands on
+the north edge, the two towers on the south edge with the courtyard between them. The placed layout is in
+[doc/ccm_placed.png](doc/ccm_placed.png).
 
-**The block is not signed off.** Run 22 ([runs/22](runs/22-clock-taps-eco-rounds.rst)) ran `make signoff`
-from a clean checkout of commit 184800b, with clock taps that avoid detours round the towers; its ECO,
-changed in `flow/eco.tcl` only while the run waited, ran at 3695ce4 in four rounds with placement
-estimates, its own step for the slew, capacitance and fanout violations that the resizer leaves, and the
-best round kept. Sign-off of run 22: setup -0.910 ns at slow in `func` (50 endpoints; run 20: -2.17 ns,
-104), met at typical and fast and in `shift`; hold met; slew over the limit on 9 SRAM input pins at slow
-and capacitance on 18 pins; clock pin slew 680 ps at typical on 2 pins behind u_gg's capture gate. Port
-register skew, fanout, antennas, routing, LVS, IR drop, the power grid and the kit's DRC deck pass. The
-hand-off views were built from run 22's final database and every one was read back. The figures in the
-tables below are still those of run 20 where run 22 is not named. Release 1.0 is not made. Every open
-item is in [signoff/pending](signoff/pending).
+**The block is not signed off.** Run 24 ([runs/24](runs/24-corner-rc-tree-detours.rst)) ran `make
+signoff` from a clean checkout of commit 4ef28d1. It is the first run whose flow times the slow and fast
+corners with the wire capacitance that sign-off gives them (1.12 and 0.88 times the extraction), and whose
+clock tree has no wire round a strip. Its ECO crashed in the detailed router in its third round and the
+make went on without it; the second round's database was taken on by hand and judged by `signoff`'s
+timing checks only: setup -2.017 ns at slow in `func` (33 endpoints: multiply-accumulate, luma access sum,
+coefficient fetch), met at typical and fast and in `shift`; hold met; slew over the limit on one SRAM input
+pin at slow; capacitance and fanout met; clock pin slew 274 ps at typical on one pin; antennas and routing
+pass. The ECO's own figure and sign-off's now agree (run 22: -0.40 against -0.91 ns). The last complete
+sign-off is still run 22's ([runs/22](runs/22-clock-taps-eco-rounds.rst), commit 184800b and 3695ce4:
+setup -0.910 ns with the flow at nominal capacitance, DRC, LVS, IR and the rest passing), and
+`runs/signoff.csv` is its record. Commit 05f289e synthesizes with Booth multipliers and carry-save adder
+trees, which took global route from -1.97 to -0.51 ns in a trial; no full run has it yet. The figures in
+the tables below are still those of run 20 where run 22 or 24 is not named. Release 1.0 is not made. Every
+open item is in [signoff/pending](signoff/pending).
 
 ## RTL freeze
 
@@ -55,8 +60,8 @@ sign-off.
 |---|---|---|---|
 | Throughput | at least 1 pixel per cycle | 1.0 pixel per cycle | bench `workload`, sign-off run 20 |
 | Pixel latency | at most 13 cycles, constant | 11 cycles in every run, spread 0 | bench, sign-off run 20 |
-| Core clock, 115 MHz at slow | no negative slack in `func` and `shift` at every corner | run 20: setup -2.17 ns at slow in `func` (104 endpoints), met at typical (2.17 ns) and fast and in `shift`; hold -0.011 ns at fast on one SRAM input, met at slow; run 18 without its ECO: -4.32 ns; at the clock tree (placement parasitics) setup -0.069 ns, hold 0.167 / 0.050 ns; at placement with ideal clocks -2.99 ns | sign-off runs 20 and 18 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | run 20: slew over the limit on 41 SRAM input pins at slow (worst 1.005 ns against 0.595), capacitance on 22 pins (worst 345 fF against 300), fanout 15 against 8 on two buffers of SRAM bit-mask nets; the `hclk` root is split to 8 | sign-off run 20 |
+| Core clock, 115 MHz at slow | no negative slack in `func` and `shift` at every corner | run 24 (ECO round 2, sign-off's timing checks, flow at sign-off's corner capacitance): setup -2.017 ns at slow in `func` (33 endpoints), met elsewhere, hold met (0.049 ns); run 22: -0.910 ns, hold met; run 20: setup -2.17 ns at slow in `func` (104 endpoints), met at typical (2.17 ns) and fast and in `shift`; hold -0.011 ns at fast on one SRAM input, met at slow; run 18 without its ECO: -4.32 ns; at the clock tree (placement parasitics) setup -0.069 ns, hold 0.167 / 0.050 ns; at placement with ideal clocks -2.99 ns | sign-off runs 24, 22, 20 and 18 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | run 24 (ECO round 2): one SRAM input pin over the slew limit at slow (0.599 against 0.595 ns), capacitance and fanout met; run 22: 9 slew and 18 capacitance pins; run 20: slew over the limit on 41 SRAM input pins at slow (worst 1.005 ns against 0.595), capacitance on 22 pins (worst 345 fF against 300), fanout 15 against 8 on two buffers of SRAM bit-mask nets; the `hclk` root is split to 8 | sign-off runs 24, 22 and 20 |
 | SRAM clock offset (R11) | about 0.7 ns ahead at slow (0.3 ns at fast, plan corrected), SRAM hold met | at the clock tree: lead 0.55 to 0.80 ns at slow, 0.24 to 0.35 ns at fast; routed (`make routed-timing`): 0.78 to 0.91 ns at slow; SRAM hold met at slow, one SRAM data input misses by 0.011 ns at fast | run 20 clock tree, `make routed-timing` and sign-off |
 | Size | about 31,000 cells (estimate) | 42,499 cells by sign-off's count, 33,883 logic cells without buffers, at `NUM_MATRICES` = 4, the lowest accepted; the planned size is corrected to that, since the estimate was low | sign-off run 09, [runs/01](runs/01-first-synthesis.rst) |
 | Outline | 2:1, 52% utilization, die at most 2,250,000 um2, core aspect 1.98 to 2.02 | core 2105.76 x 1054.62 um (1.997), die 2,246,893 um2, 52.2% at floorplan | `make check-floorplan`, run 10 |
@@ -65,7 +70,7 @@ sign-off.
 | Routing, antennas, DRC, LVS | clean | run 20: routing clean, one net over the antenna ratio (214 against 200), the kit's DRC deck finds no marker (metal density not checked by sign-off), LVS passes | sign-off run 20 |
 | Static IR drop | at most 2% per rail | run 20: 0.10% (1.24 mV) on the worse rail; run 18: 0.04% on VDD, 0.05% on VSS | sign-off runs 20 and 18 |
 | RC correlation | unit R and C within 5%, path delay within 10% | run 20 with the table fitted to run 18: every layer within 3.3%; the 100 worst paths at global route against the detailed-routed database before the ECO: mean -1.27%, largest 7.45% (script by hand); on the final database after the ECO 23 paths were gone and 64 beyond 10% | `scripts/rc_correlation.tcl`, run 20 |
-| Stage margins | drift within each stage's margin | margins not set; run 20's drift to sign-off: setup at slow +0.11 ns from placement, +2.10 ns from the clock tree, -0.59 ns from global route; hold at fast +0.06 ns from the clock tree | `make stage-margins`, run 20 |
+| Stage margins | drift within each stage's margin | run 24's drift to sign-off's timing checks: setup at slow -0.753 ns from placement, +1.593 ns from the clock tree, +0.047 ns from global route; hold -0.580 ns at slow from placement, at fast +0.003 ns from the clock tree and -0.039 ns from global route; placement margins set from it, the clock-tree setup drift beyond its 0.05 ns margin | `scripts/stage_margins.py`, run 24 |
 | Bench, coverage, mutants, gates | `signoff` bars | pass, also on the synthesized and final netlists | sign-off run 20 |
 | Equivalence, crossings, constraints | `signoff` bars | pass; one crossing taken on its written reason | sign-off run 20 |
 
