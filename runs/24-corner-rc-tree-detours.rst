@@ -72,6 +72,12 @@ fast is -0.09 ns before the ECO, there is no overflow before the repairs and eve
 nets keeps its rule. The ABC speed script's global route overflowed at 15 places and was stopped in its
 repairs. 05f289e sets ``SYNTH_ARGS = -booth -arith_tree``; run 24 does not have it.
 
+Trial 24b went on through detailed routing and the ECO (``make eco NUM_CORES=4`` in the same checkout).
+Before the ECO it read setup -0.612 ns, hold -0.093 ns, 43 slew and 32 capacitance violations at the
+scaled corners; after round 1 -0.315 ns, hold 0.032 ns, one slew and one capacitance violation; after round
+2 -0.392 ns, one slew violation. The trial was still running when this record was written, and no
+sign-off check has judged it.
+
 The luma access path
 --------------------
 

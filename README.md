@@ -30,7 +30,7 @@ pass. The ECO's own figure and sign-off's now agree (run 22: -0.40 against -0.91
 sign-off is still run 22's ([runs/22](runs/22-clock-taps-eco-rounds.rst), commit 184800b and 3695ce4:
 setup -0.910 ns with the flow at nominal capacitance, DRC, LVS, IR and the rest passing), and
 `runs/signoff.csv` is its record. Commit 05f289e synthesizes with Booth multipliers and carry-save adder
-trees, which took global route from -1.97 to -0.51 ns in a trial; no full run has it yet. The figures in
+trees, which took global route from -1.97 to -0.51 ns in a trial and its ECO's first round to -0.315 ns (the ECO's own figure, which in run 24 equalled sign-off's); no full run has it yet. The figures in
 the tables below are still those of run 20 where run 22 or 24 is not named. Release 1.0 is not made. Every
 open item is in [signoff/pending](signoff/pending).
 
