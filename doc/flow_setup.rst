@@ -141,6 +141,17 @@ copy of run 25's database the step put ten registers of ``u_stats.u_mac.partial`
 cells and added hold cells on their scan inputs. At sign-off setup went from -0.314 to -0.090 ns at
 slow, hold from 0.032 to 0.029 ns at fast, and the electrical misses from two pins to one (``runs/25``).
 
+Where no delay cell leaves 0.05 ns on both sides, the step takes the one of ``sg13g2_buf_1`` and the delay
+cells that leaves most on the worse side, if that is positive; ``u_stats.u_mac.a_op[6]``, 0.085 ns short
+with 0.223 ns on the paths it launches, gets ``sg13g2_dlygate4sd1_1`` that way (0.086 and 0.037 ns). The
+ECO and the step read slew, capacitance and fanout from ``report_check_types``' list of the 1,000 worst
+pins, in fF and ps, and not from its list of violators: that list left out an SRAM output 0.94 fF over its
+64 fF limit and three buffers over the fanout limit of 8 on run 25's database, so the ECO counted one
+capacitance pin where there were three. The buffers of the electrical step take slew and capacitance 2%
+inside their limits. On a copy of run 25's ECO database the step so changed ended at +0.0004 ns of setup
+at slow, 0.027 ns of hold at fast and no slew, capacitance or fanout pin, by ``signoff``'s timing,
+electrical, clock, routing and antenna checks (``runs/26``).
+
 Synthesis takes ``sg13g2_buf_1`` as the smallest buffer and ``sg13g2_buf_4`` with 6 fF as ABC's driver
 and load, all from the platform.
 

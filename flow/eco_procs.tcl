@@ -18,16 +18,6 @@ proc ccm_eco_extract {odb name} {
   ccm_read_spef $spef {slow fast}
 }
 
-proc ccm_eco_figures {label} {
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  set slew [sta::max_slew_violation_count]
-  set capacitance [sta::max_capacitance_violation_count]
-  puts [format "eco %s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
-    $label $setup $hold $slew $capacitance]
-  return [list $setup $hold $slew $capacitance]
-}
-
 # each cell's master and place, and each net's pins, to find the nets to route again
 proc ccm_eco_snapshot {} {
   set cells {}
@@ -98,32 +88,72 @@ proc ccm_eco_changed_nets {cells_before nets_before} {
   return $touched
 }
 
-# The slew, capacitance and fanout violations read on the extraction, from report_check_types
-proc ccm_eco_violators {} {
+# The pins whose slew or capacitance slack is below the given fraction of their limit, and the
+# pins over their fanout limit, as {kind pin slack limit}, read from report_check_types' list of the worst pins in fF and ps.
+# The list of violators (-violators) is not used: on run 25's database it left out an SRAM
+# output 0.94 fF over its 64 fF limit at slow, which the list of the worst pins shows as
+# VIOLATED and sign-off failed.
+proc ccm_eco_violators {{margin 0.0}} {
   set report $::env(REPORTS_DIR)/eco_violators.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set count 1000
+  set capacitance_unit [sta::unit_scale_abbreviation capacitance]F
+  set time_unit [sta::unit_scale_abbreviation time]s
+  set_cmd_units -capacitance fF -time ps
+  report_check_types -max_slew -max_capacitance -max_fanout -max_count $count > $report
+  set_cmd_units -capacitance $capacitance_unit -time $time_unit
   set f [open $report]
   set lines [split [read $f] "\n"]
   close $f
   set kind ""
   set found {}
+  set rows {}
   foreach line $lines {
     if {[regexp {^max (slew|capacitance|fanout)$} $line all word]} {
       set kind $word
-    } elseif {[regexp {^(\S+)\s.*\(VIOLATED\)$} $line all name]} {
+      dict set rows $kind 0
+    } elseif {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)? ?\((MET|VIOLATED)\)$} $line all name limit value slack]} {
       if {$kind eq ""} {
-        utl::error FLW 133 "eco: violator line outside a section in $report: $line"
+        utl::error FLW 133 "eco: check line outside a section in $report: $line"
+      }
+      # the fanout list prints a slack of -1 as a blank
+      if {$slack eq ""} {
+        if {$kind ne "fanout"} {
+          utl::error FLW 137 "eco: no slack in $report: $line"
+        }
+        set slack [expr {$limit - $value}]
+      }
+      dict incr rows $kind
+      if {$slack >= ($kind eq "fanout" ? 0.0 : $margin * $limit)} {
+        continue
       }
       set pin [sta::find_pin $name]
       if {$pin eq "NULL"} {
         utl::error FLW 134 "eco: no pin $name from $report"
       }
-      lappend found [list $kind $pin]
+      lappend found [list $kind $pin $slack $limit]
     } elseif {[string trim $line] ne "" && ![regexp {^(Pin|-+)} $line]} {
       utl::error FLW 135 "eco: line not read in $report: $line"
     }
   }
+  # A section that fills its count may hold more pins inside the margin than it lists.
+  dict for {section listed} $rows {
+    if {$listed >= $count && [llength [lsearch -all -index 0 $found $section]] >= $count} {
+      utl::error FLW 136 "eco: all $count pins of the $section list in $report are inside the margin"
+    }
+  }
   return $found
+}
+
+# setup and hold worst slack, and the slew and capacitance pins over their limits
+proc ccm_eco_figures {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set violators [ccm_eco_violators]
+  set slew [llength [lsearch -all -index 0 $violators slew]]
+  set capacitance [llength [lsearch -all -index 0 $violators capacitance]]
+  puts [format "eco %s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
+    $label $setup $hold $slew $capacitance]
+  return [list $setup $hold $slew $capacitance]
 }
 
 # A pin of the iterm's cell, moved off a macro's edge by the given distance, in microns
@@ -152,11 +182,14 @@ proc ccm_eco_beside {iterm distance} {
 # limit of 8). A macro input with too slow a slew gets a buffer of its own beside its pin, a
 # driver over its capacitance or slew limit a strong buffer beside it that takes its loads, and
 # a driver over the fanout limit one buffer for each group of loads, grouped along the row.
+# Slew and capacitance are taken 2% inside their limits, so that the route of the changed nets
+# after the repair does not carry a pin just under its limit over it: on run 25's database after
+# the skew step an SRAM output was at 63.09 fF of 64 and an SRAM input at 0.59 ns of 0.60.
 proc ccm_eco_electrical {round} {
   set block [ord::get_db_block]
   set count 0
   set done {}
-  foreach violator [ccm_eco_violators] {
+  foreach violator [ccm_eco_violators 0.02] {
     lassign $violator kind pin
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL"} {

@@ -82,7 +82,7 @@ puts "skew: [dict size $groups] clock nets with registers to delay"
 
 # Each group gets the shortest delay cell that leaves 0.05 ns of setup at its registers and on
 # the paths they launch, so that it takes the least hold slack at fast. A group that no cell
-# fits keeps its clock.
+# fits, even inside the margin (below), keeps its clock.
 set delays {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set target 0.05
 set moved 0
@@ -108,6 +108,33 @@ dict for {leaf registers} $groups {
     if {$setup_after >= $target && $launch_after >= $target} {
       set fits 1
       break
+    }
+  }
+  # Where no cell leaves the 0.05 ns on both sides, the cell that leaves most on the worse side
+  # is taken if that is still positive, sg13g2_buf_1 among them: a_op[6] in run 25 missed setup
+  # by 0.085 ns and launched paths with 0.223 ns, so only a delay between 0.135 and 0.173 ns
+  # would have met the margin, and every delay cell is longer. The extraction after the route
+  # then decides whether the step is kept.
+  if {!$fits} {
+    set best ""
+    set best_slack 0.0
+    foreach master [concat sg13g2_buf_1 $delays] {
+      if {[[$inst getMaster] getName] ne $master} {
+        replace_cell [get_cells [$inst getName]] $master
+      }
+      lassign [ccm_skew_slacks $registers] setup_after launch_after hold_after
+      if {min($setup_after, $launch_after) > $best_slack} {
+        set best $master
+        set best_slack [expr {min($setup_after, $launch_after)}]
+      }
+    }
+    if {$best ne ""} {
+      if {[[$inst getMaster] getName] ne $best} {
+        replace_cell [get_cells [$inst getName]] $best
+      }
+      lassign [ccm_skew_slacks $registers] setup_after launch_after hold_after
+      set fits 1
+      puts [format "skew: inside the margin, %s leaves %.3f ns on the worse side" $best $best_slack]
     }
   }
   set names [join [lmap cell $registers {get_full_name $cell}]]

@@ -146,6 +146,12 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
 25e tree setup margin 1.0      run 25   global route   -0.79    -17.3     \-       \-       \-    \-
 25f multiply in carry-save     trial    global route   -2.95    -91.2     \-       9 / \-   \-    \-
     form, trial
+26a block grid registered,     trial    placement      -3.31    -367      \-       \-       \-    \-
+    trial
+26a block grid registered,     trial    global route   -0.425   \-        0.050    0 / 0    \-    \-
+    trial
+26b skew step, worst-pin       run 25   sign-off STA   +0.0004  0.00      0.027    \-       \-    \-
+    list, fallback cell
 === ========================== ======== ============== ======== ========= ======== ======== ===== ===========
 
 Records:
@@ -172,3 +178,4 @@ Records:
 - :doc:`22-clock-taps-eco-rounds`
 - :doc:`24-corner-rc-tree-detours` (runs 23 and 24 and the trials 24a to 24c)
 - :doc:`25-booth-signoff` (run 25 and the trials 25a to 25f)
+- :doc:`26-skew-step-full-run` (run 26 and the trials 26a to 26c)
