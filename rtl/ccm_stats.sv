@@ -127,27 +127,24 @@ module ccm_stats (
   localparam logic [5:0] SLOPES_LAST = 6'd49;
   localparam logic [5:0] GRID_LAST = 6'd20;
 
-  // settings of the frame whose statistics are running
-  logic [10:0] frame_width;
-  logic [10:0] frame_height;
+  // settings of the frame whose statistics are running. The block grid of the frame (last block
+  // column and row, width and height of the last, partial, block) is registered with the other
+  // settings, from the shadow values, so that no subtraction lies between a settings register
+  // and the multiplier's operand.
   logic [15:0] frame_eps;
   logic [13:0] frame_step_x;
   logic [13:0] frame_step_y;
   logic        stats_bank;
 
-  logic [10:0] width_last;
-  logic [10:0] height_last;
+  logic [10:0] shadow_width_last;
+  logic [10:0] shadow_height_last;
   logic [5:0]  last_column;
   logic [5:0]  last_row;
   logic [5:0]  part_width;
   logic [5:0]  part_height;
 
-  assign width_last = frame_width - 11'd1;
-  assign height_last = frame_height - 11'd1;
-  assign last_column = width_last[10:5];
-  assign last_row = height_last[10:5];
-  assign part_width = {1'b0, width_last[4:0]} + 6'd1;
-  assign part_height = {1'b0, height_last[4:0]} + 6'd1;
+  assign shadow_width_last = shadow_width - 11'd1;
+  assign shadow_height_last = shadow_height - 11'd1;
 
   // sequencer state
   phase_t     phase;
@@ -1600,14 +1597,19 @@ module ccm_stats (
 
   always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_width <= 11'd1920;
-      frame_height <= 11'd1080;
+      // 1920 by 1080: 60 block columns, the last 32 wide, and 34 block rows, the last 24 high
+      last_column <= 6'd59;
+      part_width <= 6'd32;
+      last_row <= 6'd33;
+      part_height <= 6'd24;
       frame_eps <= '0;
       frame_step_x <= '0;
       frame_step_y <= '0;
     end else begin
-      frame_width <= shadow_width;
-      frame_height <= shadow_height;
+      last_column <= shadow_width_last[10:5];
+      part_width <= {1'b0, shadow_width_last[4:0]} + 6'd1;
+      last_row <= shadow_height_last[10:5];
+      part_height <= {1'b0, shadow_height_last[4:0]} + 6'd1;
       frame_eps <= shadow_eps;
       frame_step_x <= shadow_step_x;
       frame_step_y <= shadow_step_y;

@@ -40,8 +40,12 @@ item is in [signoff/pending](signoff/pending).
 ## RTL freeze
 
 The RTL was frozen at commit b33d460, with `NUM_MATRICES` = 4. Later RTL changes need a reason from a
-report, a review or a failing test; the one since is the BIST read-back of the towers review (P2), in
-commits 2f2fa6e and 3ca1400. The outline follows from the scan-inserted netlist at 52%
+report, a review or a failing test. The first since is the BIST read-back of the towers review (P2), in
+commits 2f2fa6e and 3ca1400. The second registers the statistics unit's block grid (last block column
+and row, last block's width and height) with the other frame settings, because sign-off's worst path in
+run 26 and trial 26c ran from `u_stats.frame_width[0]` through that subtraction to the multiplier's
+operand `a_op[6]` (-0.090 and -0.227 ns, [runs/26](runs/26-skew-step-full-run.rst)); no full run has
+it yet. The outline follows from the scan-inserted netlist at 52%
 utilization on a 2:1 rectangle (`flow/outline.tcl`, report `outline.txt` of the floorplan stage):
 
 | Figure | Value |
