@@ -9,10 +9,9 @@ its log in ``build/handoff/run``. The target then runs ``make handoff-readback``
 back with the tool that will use it and keeps its logs in ``build/handoff/readback``. None of these files
 is committed.
 
-The views were built by ``make handoff`` inside ``make signoff`` of run 25, from its final database, GDS
-and constraints (the towers floorplan after the ECO, commit 043c418; ``runs/25``), and every read-back
-step passed. The
-block is not signed off, so its timing figures will move. The port budgets below still come from run 09's
+The views were built by ``make handoff`` inside ``make signoff`` of run 26, from its final database, GDS
+and constraints (the towers floorplan after the ECO and its skew step, commit b1d0592; ``runs/26``), and
+every read-back step passed. The block is not signed off, so its timing figures will move. The port budgets below still come from run 09's
 models on the first floorplan.
 
 Views
@@ -215,7 +214,7 @@ Views           Tool     Read and checked
                          for the log, with the clocks as the constraints leave them
 =============== ======== ===================================================================================
 
-On run 25's views every step passed, as on run 20's. On run 20's views the GDS has the top cell ``ccm`` alone, 40 layer and datatype pairs
+On run 26's views every step passed, as on runs 25 and 20. On run 20's views the GDS has the top cell ``ccm`` alone, 40 layer and datatype pairs
 and a box of 2115.36 by 1062.18 um, with no shape on TopMetal2 or TopVia2: the metal fill leaves them
 empty, so the routed database itself is handed off. The abstract has 35, 33, 89 and 228 signal pins on the
 west, east, north and south edges and 42 TopMetal1 straps for each supply net. The netlist has 385 port

@@ -3,7 +3,61 @@ Run 26: the clock skew step in a full run, and the ECO's reading of the electric
 
 Run 26 is ``make -k signoff NUM_CORES=8`` from a clean checkout of commit b1d0592 in a fresh build folder,
 started at 01:55 UTC, the first full run with the ECO's clock skew step (``flow/eco_skew.tcl``, 93efb14).
-Its figures are added below when it ends. The trials beside it used the other cores.
+The trials beside it used the other cores.
+
+The run
+-------
+
+Up to the end of the ECO's rounds run 26 repeats run 25 figure for figure (same flow, same thread count):
+the ECO's four rounds again went -0.315, -0.392, -0.431 and -0.502 ns, and round 1 was kept. The stages
+ended at these times (UTC): placement 02:05, clock tree 02:11, global route 02:19, detailed route 03:13,
+ECO rounds 04:47, skew step 04:57, GDS 05:00. The skew step did what it did on the copy of run 25's
+database::
+
+    eco skew, before: setup -0.315 ns, hold 0.032 ns, 1 slew and 1 capacitance violations
+    eco round skew: 8 buffers for the slew, capacitance and fanout violations left
+    skew: 6 clock nets with registers to delay
+    skew: u_stats.u_mac.a_op[6]$_DFF_PN0_ on clknet_2_3__leaf_u_stats.u_mac.a_clk, setup -0.085,
+      launched 0.223: no delay cell fits, clock kept
+    eco skew, after: setup -0.090 ns, hold 0.029 ns, 0 slew and 0 capacitance violations
+    skew: the step's database is kept
+
+Ten ``partial`` registers went behind five delay cells, as in runs/25.
+
+Sign-off
+--------
+
+============================= ============================= =============================
+Check                         Run 25 (043c418)              Run 26 (b1d0592)
+============================= ============================= =============================
+setup at slow, ``func``       -0.314 ns, 11 endpoints       -0.0899 ns, 2 endpoints (0.095 ns
+                              (2.19 ns in all)              in all): ``a_op[6]`` from
+                                                            ``u_stats.frame_width[0]``, and
+                                                            ``u_apply.u_fetch.difference[28]``
+hold                          0.032 ns at fast              0.029 ns at fast, met at every
+                                                            corner in both modes
+slew                          1 pin                         none
+capacitance, fanout           1 pin (303 fF of 300)         1 pin, ``u_stats.u_wc.u_macro/
+                                                            A_DOUT[52]`` 64.94 fF of 64;
+                                                            fanout met
+clocks                        pass                          pass
+antennas, routing, LVS, grid, pass                          pass
+IR, equivalence, bench,
+coverage, mutants, gate-level
+simulation, constraints
+DRC (the kit's deck)          no marker                     no marker (79 minutes)
+============================= ============================= =============================
+
+``signoff`` ended ``SIGNOFF OPEN``: 26 groups passed, and slack and electrical are open on their pending
+rows; its DRC took 79 minutes. Of the project's scripts after it,
+``make routed-timing``, ``make clock-ndr`` (225 clock nets keep their rule), ``make clock-report`` and
+``make handoff`` with its read-back passed; ``make rc-correlation`` failed as in run 25 (the same
+databases before the ECO: 3 of the 100 worst paths beyond 10%, largest 11.8%), and ``make
+stage-margins`` failed: against sign-off's -0.090 ns the drifts are placement -1.070 ns (margin 0.76),
+clock tree +0.056 ns at slow and -0.909 ns at fast, global route -0.420 ns setup and -0.119 ns hold
+(margins 0.05). The drifts now include the skew step, which moves sign-off's slack up, so they say how far
+each stage's repairs are from the end, not how far its estimate is off. ``runs/signoff.csv`` is run 26's
+record, and ``doc/ccm_routed.png`` its layout.
 
 Trial 26a: the block grid registered with the frame settings
 -------------------------------------------------------------
@@ -66,3 +120,30 @@ clocks, routing, antennas   pass                         pass                   
 ``a_op[6]`` went behind ``sg13g2_dlygate4sd1_1``: setup 0.086 ns and launched paths 0.037 ns on the step's
 estimate. The setup margin left at sign-off is 0.4 ps. DRC, LVS and the other checks were not run on
 this database, and the ECO's rounds were not rerun with the new reading (trial 26c).
+
+Trial 26c: the ECO's rounds with the worst-pin list, on run 25's routed database
+---------------------------------------------------------------------------------
+
+The ECO stage of commit 59f3ad0 (its rounds and the skew step, both with the worst-pin list) from run 25's
+detailed-routed database (``5_2_detail.odb``, the same as run 26's), at 6 threads, then fill, finish, GDS
+and ``signoff run --only slack,electrical,clocks,routing,antenna``::
+
+    eco before: setup -0.612 ns, hold -0.093 ns, 43 slew and 37 capacitance violations
+    eco round 1: 36 buffers for the slew, capacitance and fanout violations left
+    eco after round 1: setup -0.407 ns, hold 0.032 ns, 1 slew and 0 capacitance violations
+    eco after round 2: setup -0.341 ns, hold 0.032 ns, 0 slew and 0 capacitance violations
+    eco after round 3: setup -0.615 ns, hold 0.032 ns, 0 slew and 0 capacitance violations
+    eco skew, before: setup -0.341 ns, hold 0.032 ns, 0 slew and 0 capacitance violations
+    skew: u_stats.u_mac.a_op[6]$_DFF_PN0_ u_stats.u_mac.a_op[9]$_DFF_PN0_ on clknet_2_3__leaf_u_stats.u_mac.a_clk,
+      setup -0.225, launched 0.256: no delay cell fits, clock kept
+    eco skew, after: setup -0.227 ns, hold 0.029 ns, 0 slew and 0 capacitance violations
+
+The ECO kept round 2. The skew step put 11 ``partial`` registers and ``a_op[24]`` and ``a_op[18]`` behind
+six delay cells; ``a_op[6]`` and ``a_op[9]`` kept their clock. Sign-off: setup -0.2266 ns at slow on 2
+endpoints (0.315 ns in all), the worst again from ``u_stats.frame_width[0]`` to ``a_op[6]``; hold 0.029 ns;
+slew, capacitance and fanout met; clocks, routing and antennas pass. With the electrical pins now read in
+full, the rounds end without electrical misses, but where the ECO's routes leave ``a_op[6]`` depends on the
+round, and its setup miss ranged from -0.085 to -0.225 ns. The path starts at a settings register whose
+clock comes through the settings gate (2.61 ns at slow), and from its output the width's subtraction and
+the block column compare take 2.7 ns (sign-off's setup report of the trial). The fault is in the logic, so the block grid
+is now registered with the frame settings (trial 26a's change, commit 533538e); no full run has it yet.

@@ -146,12 +146,18 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
 25e tree setup margin 1.0      run 25   global route   -0.79    -17.3     \-       \-       \-    \-
 25f multiply in carry-save     trial    global route   -2.95    -91.2     \-       9 / \-   \-    \-
     form, trial
+26  skew step in a full run    b1d0592  global route   -0.51    -7.07     -0.09    0 / 0    \-    \-
+26  skew step in a full run    b1d0592  ECO round 1    -0.315   \-        0.032    \-       0     \-
+26  skew step in a full run    b1d0592  skew step      -0.090   \-        0.029    \-       0     \-
+26  skew step in a full run    b1d0592  sign-off STA   -0.090   -0.095    0.029    \-       0     \-
 26a block grid registered,     trial    placement      -3.31    -367      \-       \-       \-    \-
     trial
 26a block grid registered,     trial    global route   -0.425   \-        0.050    0 / 0    \-    \-
     trial
 26b skew step, worst-pin       run 25   sign-off STA   +0.0004  0.00      0.027    \-       \-    \-
     list, fallback cell
+26c ECO rounds, worst-pin      run 25   sign-off STA   -0.227   -0.315    0.029    \-       \-    \-
+    list
 === ========================== ======== ============== ======== ========= ======== ======== ===== ===========
 
 Records:

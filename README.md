@@ -12,30 +12,32 @@ registers are in [doc/interface.rst](doc/interface.rst), the plan's review is in
 
 ![Routed layout](doc/ccm_routed.png)
 
-The routed layout of the towers floorplan, from run 25 (commit 043c418, the database that its ECO kept):
+The routed layout of the towers floorplan, from run 26 (commit b1d0592, the database that its ECO's skew step kept):
 SRAMs dark, apply unit red, statistics blue, luma yellow, control violet, AHB slave pink, BIST green;
 cells without a unit name grey. The north row stands on the north edge, the two towers on the south edge
 with the courtyard between them. The placed layout is in [doc/ccm_placed.png](doc/ccm_placed.png).
 
-**The block is not signed off.** Run 25 ([runs/25](runs/25-booth-signoff.rst)) ran `make signoff` as one
-command from a clean checkout of commit 043c418 with 8 threads, the first full run with Booth multipliers
-and carry-save adder trees in synthesis. Sign-off finds three misses: setup -0.314 ns at slow in `func`
-on 11 endpoints, every one a capture register of the statistics multiply-accumulate (run 24: -2.017 ns on
-33 endpoints); slew over the limit on one SRAM input pin at slow (0.717 ns against 0.595); and 303 fF
-against 300 on one BIST read-back register output. Hold is met at every corner in both modes, and the
-clock checks, antennas, routing, the kit's DRC deck (metal density is not checked by sign-off), LVS,
-grid, IR, equivalence, bench, coverage and mutants pass; `clocks` still reported FAIL because the pending
-list kept a row for it, which is now removed. Of the project's post-route scripts, `make routed-timing`,
-`make clock-report`, `make clock-ndr` and `make handoff` pass, and `make rc-correlation` (3 of the 100
-worst paths beyond 10%) and `make stage-margins` fail. `runs/signoff.csv` is run 25's record.
+**The block is not signed off.** Run 26 ([runs/26](runs/26-skew-step-full-run.rst)) ran `make signoff` as
+one command from a clean checkout of commit b1d0592 with 8 threads, the first full run with the ECO's clock
+skew step (`flow/eco_skew.tcl`), which puts registers that still miss setup behind a delay cell on their
+clock where the paths they launch have slack. `signoff` ended OPEN: 26 groups pass, and two stay open on
+their pending rows. Setup misses by 0.090 ns at slow in `func` on 2 endpoints, `u_stats.u_mac.a_op[6]`
+from `u_stats.frame_width[0]` and one fetch register (run 25: -0.314 ns on 11); one SRAM output,
+`u_stats.u_wc.u_macro/A_DOUT[52]`, drives 64.94 fF against its 64 fF limit. Hold is met at every corner in
+both modes (0.029 ns at fast), and the clock checks, antennas, routing, the kit's DRC deck (metal density
+is not checked by sign-off), LVS, grid, IR, equivalence, bench, coverage and mutants pass. Of the
+project's post-route scripts, `make routed-timing`, `make clock-report`, `make clock-ndr` and `make
+handoff` pass, and `make rc-correlation` (3 of the 100 worst paths beyond 10%) and `make stage-margins`
+fail. `runs/signoff.csv` is run 26's record.
 
-After run 25 the ECO stage gained a last step, `flow/eco_skew.tcl`: registers that still miss setup
-and launch paths with slack to spare are put behind a delay cell on their clock, and the slew and
-capacitance violations left are buffered. On a copy of run 25's ECO database, judged by `signoff`'s
-timing, clock, routing and antenna checks, it left setup -0.090 ns on `u_stats.u_mac.a_op[6]` and
--0.005 ns on one fetch register, no slew pin, and one SRAM output 0.94 fF over its 64 fF limit, with hold
-0.029 ns and the clock checks met. No full run has this step yet. Release 1.0 is not made. Every open
-item is in [signoff/pending](signoff/pending).
+Two changes since run 26 answer its two misses; no full run has them yet. The ECO reads slew, capacitance
+and fanout from the list of the worst pins, because the list of violators left the SRAM output out, and
+the skew step takes the best cell inside its margin where no cell meets it (commit 59f3ad0; on run 25's
+ECO database, which run 26 repeats, sign-off's setup came to +0.0004 ns with no electrical pin, trial
+26b). With the ECO's rounds also reading the full list, `a_op[6]` ended at -0.227 ns (trial 26c), so the
+statistics unit now registers its block grid with the frame settings and takes the width subtraction off
+that path (commit 533538e). Release 1.0 is not made. Every open item is in
+[signoff/pending](signoff/pending).
 
 ## RTL freeze
 
@@ -57,27 +59,27 @@ utilization on a 2:1 rectangle (`flow/outline.tcl`, report `outline.txt` of the 
 
 ## Targets and results
 
-Layout and bench figures come from run 25 ([runs/25](runs/25-booth-signoff.rst), commit 043c418, `make
-signoff` from a clean checkout), with the runs before it where they add to it. Figures that no later run
+Layout and bench figures come from run 26 ([runs/26](runs/26-skew-step-full-run.rst), commit b1d0592,
+`make signoff` from a clean checkout), with the runs before it where they add to it. Figures that no later run
 measured come from the first floorplan's [runs/09](runs/09-first-full-pass.rst) and are marked so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 1 pixel per cycle | 1.0 pixel per cycle | bench `workload`, sign-off run 25 |
-| Pixel latency | at most 13 cycles, constant | 11 cycles in every run, spread 0 | bench, sign-off run 25 |
-| Core clock, 115 MHz at slow | no negative slack in `func` and `shift` at every corner | run 25: setup -0.314 ns at slow in `func` on 11 endpoints (2.19 ns in all), every one in the multiply-accumulate's stage 1; met at typical (3.08 ns) and fast (3.73 ns) and in `shift` (5.80 ns at slow); hold met at every corner, 0.032 ns at fast; at global route -0.51 ns, at the clock tree -0.034 ns (placement parasitics), at placement -1.16 ns; run 24: -2.017 ns on 33 endpoints; run 22: -0.910 ns | sign-off runs 25, 24 and 22 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | run 25: slew over the limit on one SRAM input pin at slow, `u_apply.u_cg0.u_macro/A_MEN` 0.717 ns against 0.595; capacitance on one pin, `u_bist_bsr.rdata[45]` 303 fF against 300; fanout met; run 24: one slew pin; run 22: 9 slew and 18 capacitance pins | sign-off runs 25, 24 and 22 |
+| Throughput | at least 1 pixel per cycle | 1.0 pixel per cycle | bench `workload`, sign-off run 26 |
+| Pixel latency | at most 13 cycles, constant | 11 cycles in every run, spread 0 | bench, sign-off run 26 |
+| Core clock, 115 MHz at slow | no negative slack in `func` and `shift` at every corner | run 26: setup -0.090 ns at slow in `func` on 2 endpoints (0.095 ns in all), `u_stats.u_mac.a_op[6]` from `u_stats.frame_width[0]` and `u_apply.u_fetch.difference[28]`; met at typical (3.20 ns) and fast (3.73 ns) and in `shift`; hold met at every corner, 0.029 ns at fast; at global route -0.51 ns, at the clock tree -0.034 ns (placement parasitics), at placement -1.16 ns; run 25: -0.314 ns on 11 endpoints; run 24: -2.017 ns on 33 | sign-off runs 26, 25 and 24 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | run 26: capacitance over the limit on one SRAM output at slow, `u_stats.u_wc.u_macro/A_DOUT[52]` 64.94 fF against 64; slew and fanout met; run 25: one slew and one capacitance pin | sign-off runs 26 and 25 |
 | SRAM clock offset (R11) | about 0.7 ns ahead at slow (0.3 ns at fast, plan corrected), SRAM hold met | run 25 at the clock tree: lead 0.68 to 0.80 ns at slow, 0.27 to 0.33 ns at fast; routed on sign-off's parasitics (`make routed-timing`): 0.53 to 0.79 ns at slow, 0.18 to 0.31 ns at fast; SRAM hold met at every corner at sign-off | run 25 clock tree, `make routed-timing` and sign-off |
-| Size | about 31,000 cells (estimate) | run 25: 40,335 cells by sign-off's count with Booth multipliers and adder trees; 42,499 cells (33,883 logic cells without buffers) at the freeze's synthesis settings, at `NUM_MATRICES` = 4, the lowest accepted; the planned size is corrected to that, since the estimate was low | sign-off runs 25 and 09, [runs/01](runs/01-first-synthesis.rst) |
+| Size | about 31,000 cells (estimate) | runs 25 and 26: 40,335 cells by sign-off's count with Booth multipliers and adder trees; 42,499 cells (33,883 logic cells without buffers) at the freeze's synthesis settings, at `NUM_MATRICES` = 4, the lowest accepted; the planned size is corrected to that, since the estimate was low | sign-off runs 25 and 09, [runs/01](runs/01-first-synthesis.rst) |
 | Outline | 2:1, 52% utilization, die at most 2,250,000 um2, core aspect 1.98 to 2.02 | core 2105.76 x 1054.62 um (1.997), die 2,246,893 um2, 52.2% at floorplan | `make check-floorplan`, run 10 |
-| Channel openings | no global-route overflow | run 25: no overflow before or after global route's repairs (run 24: 4 markers after them) | run 25 |
+| Channel openings | no global-route overflow | runs 25 and 26: no overflow before or after global route's repairs (run 24: 4 markers after them) | runs 25 and 26 |
 | Macro gaps (P3) | no abutment, no marker on a macro boundary | 2 um between every pair; the kit's deck on each pair: 1,288 M2.b at 0 um, 260 NW.b at 0.5 um, none at 1 um | `scripts/macro_gap_drc.py`, [doc/spec.rst](doc/spec.rst) |
-| Routing, antennas, DRC, LVS | clean | run 25: routing and antennas clean, the kit's DRC deck finds no marker (metal density not checked by sign-off), LVS passes | sign-off run 25 |
-| Static IR drop | at most 2% per rail | run 25: 0.07% (0.79 mV) on VSS, 0.04% on VDD | sign-off run 25 |
-| RC correlation | unit R and C within 5%, path delay within 10% | run 25: every layer within 1.9% of extraction; the 100 worst setup paths at global route against the detailed-routed database: mean +3.27%, largest 11.77%, 3 beyond 10% (fails) | `make rc-correlation`, run 25 |
-| Stage margins | drift within each stage's margin | run 25's drift to sign-off: setup at slow -0.846 ns from placement (margin 0.76), +0.280 ns from the clock tree and -0.196 ns from global route (margins 0.05); hold at fast -0.122 ns from global route (margin 0.05), the rest within their margins (fails) | `make stage-margins`, run 25 |
-| Bench, coverage, mutants, gates | `signoff` bars | pass, also on the synthesized and final netlists; two mutant survivors listed with their reasons | sign-off run 25 |
-| Equivalence, crossings, constraints | `signoff` bars | pass; one crossing taken on its written reason | sign-off run 25 |
+| Routing, antennas, DRC, LVS | clean | run 26: routing and antennas clean, the kit's DRC deck finds no marker (metal density not checked by sign-off), LVS passes | sign-off run 26 |
+| Static IR drop | at most 2% per rail | run 26: 0.07% (0.80 mV) on VSS, 0.04% on VDD | sign-off run 26 |
+| RC correlation | unit R and C within 5%, path delay within 10% | runs 25 and 26 (the same databases before the ECO): every layer within 1.9% of extraction; the 100 worst setup paths at global route against the detailed-routed database: mean +3.27%, largest 11.77%, 3 beyond 10% (fails) | `make rc-correlation`, runs 25 and 26 |
+| Stage margins | drift within each stage's margin | run 26's drift to sign-off (-0.090 ns): setup at slow -1.070 ns from placement (margin 0.76), +0.056 ns from the clock tree and -0.420 ns from global route (margins 0.05), -0.909 ns at fast from the clock tree; hold at fast -0.119 ns from global route (margin 0.05); the drifts include the ECO and its skew step (fails) | `make stage-margins`, run 26 |
+| Bench, coverage, mutants, gates | `signoff` bars | pass, also on the synthesized and final netlists; two mutant survivors listed with their reasons | sign-off run 26 |
+| Equivalence, crossings, constraints | `signoff` bars | pass; one crossing taken on its written reason | sign-off run 26 |
 
 ## Building
 
@@ -88,8 +90,8 @@ early sign-off run and the layout picture. `make test` is the test command, whic
 bench, mutants and coverage, the flow through placement, the early sign-off run on the placed database
 and the project's own checks of the floorplan, the placement and the scan chains. `make signoff` takes
 a clean checkout to GDS, runs the whole `signoff` and the project's own post-route scripts, and builds
-the hand-off views. Run 25 took 4 hours 45 minutes on 8 threads (100 minutes of it the ECO's four
-rounds, 87 minutes sign-off, in which the kit's DRC deck ran 86), and it runs outside CI.
+the hand-off views. Run 26 took 4 hours 32 minutes on 8 threads (94 minutes of it the ECO's four
+rounds and 10 its skew step; in sign-off the kit's DRC deck ran 79 minutes), and it runs outside CI.
 
 | Target | Result |
 |---|---|
@@ -129,28 +131,31 @@ BIST, each reset alone with a transfer in the first cycle after it), the two-fra
 generated flow set-up with its reference ([doc/flow_setup.rst](doc/flow_setup.rst)), the towers floorplan
 with the macro gap from a DRC run of each pair, its floorplan check with four bad cases, grid, scan
 stitching by location with the shift simulation, the designed clock trees with the SRAM clock offset and
-no tree wire round a strip, the flow timed at sign-off's corner capacitance, and in run 25: global route
-without overflow, every clock net with its rule, hold met at every corner in both modes, the `clocks`
+no tree wire round a strip, the flow timed at sign-off's corner capacitance, and in runs 25 and 26: global
+route without overflow, every clock net with its rule, hold met at every corner in both modes, the `clocks`
 checks (clock pin slew and port register skew), antennas, routing, LVS, grid and IR, and an ECO of four
-rounds that hands on its best round, every clock net keeping its non-default rule (`make clock-ndr`),
-`make routed-timing`, `make clock-report`, and the hand-off views built by `make handoff` from run 25's
-final database and read back by the tools that use them ([doc/handoff.rst](doc/handoff.rst)).
+rounds that hands on its best round, the clock skew step after it (run 26), every clock net keeping its
+non-default rule (`make clock-ndr`), `make routed-timing`, `make clock-report`, and the hand-off views
+built by `make handoff` from run 26's final database and read back by the tools that use them
+([doc/handoff.rst](doc/handoff.rst)).
 
-Open, each in [signoff/pending](signoff/pending) with its figure (run 25):
+Open, each in [signoff/pending](signoff/pending) with its figure (run 26):
 
-- Setup -0.314 ns at slow in `func` on 11 endpoints, all in stage 1 of the statistics multiply-accumulate,
-  a 28 x 9 product that ABC's area script maps as a carry chain about 50 gates deep. Six trials in run 25's
-  record (new global routes after each repair, timing-driven global route, ABC's speed script, a larger
-  clock-tree margin, the multiply in carry-save form) did not improve on it at global route.
-- Slew over the limit on one SRAM input pin and 3 fF over the capacitance limit on one register output,
-  left by the ECO's kept round; its later rounds removed both but lost setup, because the nets that a
-  round changes are estimated from placement and come out longer when routed beside the kept wires.
+- Setup -0.090 ns at slow in `func` on 2 endpoints: `u_stats.u_mac.a_op[6]`, whose path from
+  `u_stats.frame_width[0]` runs through the width subtraction and the block column compare, and whose
+  launched paths had too little slack for a delay cell; and `u_apply.u_fetch.difference[28]` (-0.005 ns).
+  The skew step's fallback cell and the registered block grid (commits 59f3ad0 and 533538e) answer it; no
+  full run has them.
+- Capacitance 0.94 fF over the 64 fF limit on one SRAM output, which the ECO did not see because the
+  list of violators it read left the pin out; the ECO now reads the list of the worst pins (59f3ad0).
+- The ECO's rounds after the first lose setup, because the nets that a round changes are estimated from
+  placement and come out longer when routed beside the kept wires.
 - `make rc-correlation`: every layer's unit R and C within 1.9% of extraction, but 3 of the 100 worst
   paths are beyond 10% (largest 11.77%, mean +3.27%).
-- `make stage-margins`: the drift from placement (-0.846 ns setup) and from global route (-0.196 ns setup,
-  -0.122 ns hold, both including the ECO's repairs) is beyond the margins set from run 24, and the clock
-  tree's setup drift (+0.280 ns) beyond its 0.05 ns margin, which is also its repair margin and which a
-  trial raised to 1.0 ns without gain.
+- `make stage-margins`: the drift to sign-off from placement (-1.070 ns setup) and from global route
+  (-0.420 ns setup, -0.119 ns hold, both including the ECO and its skew step) is beyond the margins set
+  from run 24, and the clock tree's (+0.056 ns at slow, -0.909 ns at fast) beyond its 0.05 ns margin,
+  which is also its repair margin and which a trial raised to 1.0 ns without gain.
 - Two mutant survivors that no port shows within the specification: a fetch word dropped only after a line
   shorter than 8 pixels, whose pixels the specification leaves unspecified, and a pixel counter step before
   the first start of frame, whose pixels use the default position either way.
