@@ -70,19 +70,31 @@ frame settings, from the shadow values (same cycle, same reset values: 59, 32, 3
 1080). The bench's twelve runs passed. Through global route at 6 threads (commit b1d0592 with the change,
 uncommitted):
 
-=============================== ================== ==================
-Figure                          Run 25             Trial 26a
-=============================== ================== ==================
-setup at placement, slow        -1.16 ns (TNS -91) -3.31 ns (TNS -367)
-setup after global route repair -0.481 ns, 14      -0.425 ns, 15
-hold after global route repair  -0.086 ns          +0.050 ns
-overflow after global route     0                  0
-=============================== ================== ==================
+================================ =================== ========================
+Figure                           Run 25              Trial 26a
+================================ =================== ========================
+setup at placement, slow         -1.16 ns (TNS -91)  -3.31 ns (TNS -367)
+setup, last line of              -0.481 ns, 14       -0.425 ns, 15
+repair_timing at global route
+hold after global route repair   -0.086 ns           +0.050 ns
+overflow, first global route     0                   0
+overflow after the repairs       0                   18 markers, 1 track
+                                                     each (GRT-0115)
+setup, global route stage's      -0.51 ns (TNS -7)   -3.27 ns (TNS -176),
+report (5_global_route.rpt)                          64 slew, 24 capacitance
+================================ =================== ========================
 
-The placement moved as a whole, as every synthesis change has done so far, and came out worse; at global
-route the two are alike, and every miss is again in the multiply-accumulate's stage 1. The change was not
-taken: it gains nothing measurable at global route, and trial 26b closes ``a_op[6]`` in the ECO. The
-detailed route of the trial was stopped to free its cores for trial 26c.
+The placement moved as a whole, as every synthesis change has done so far, and came out worse. The change
+was first judged on the resizer's last line at global route, where the two are alike, and not taken,
+since trial 26b closes ``a_op[6]`` in the ECO; the detailed route of the trial was stopped to free its
+cores for trial 26c. That judgement read the wrong figure. After ``repair_timing`` the stage routes the
+changed nets again (``global_route -end_incremental -allow_congestion``), and on this placement that
+route ended with 18 one-track overflows (GRT-0115, in ``congestion.rpt``, which the incremental routes
+write under the first route's name), where run 25's had none. The stage's own report then read -3.27
+ns on a recovery path of the core reset, whose placement buffer ``sg13g2_buf_1`` drives 0.36 pF with a
+2.3 ns slew on one of the nets in an overflowed tile. The register was nevertheless committed (533538e)
+after trial 26c, and run 27 runs it; this table was corrected from the trial's logs after run 27's
+preview showed the same figures.
 
 Trial 26b: the skew step with the worst-pin list and a fallback cell, on run 25's ECO database
 -----------------------------------------------------------------------------------------------

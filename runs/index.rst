@@ -152,7 +152,7 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
 26  skew step in a full run    b1d0592  sign-off STA   -0.090   -0.095    0.029    \-       0     \-
 26a block grid registered,     trial    placement      -3.31    -367      \-       \-       \-    \-
     trial
-26a block grid registered,     trial    global route   -0.425   \-        0.050    0 / 0    \-    \-
+26a block grid registered,     trial    global route   -3.27    -176      0.050    0 / 18   \-    \-
     trial
 26b skew step, worst-pin       run 25   sign-off STA   +0.0004  0.00      0.027    \-       \-    \-
     list, fallback cell
