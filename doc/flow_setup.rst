@@ -103,7 +103,10 @@ The same script feeds each SRAM's clock buffer, and moves clock gates, from the 
 wanted arrival. The placement estimate runs a wire straight across a macro, while the router must go
 round a strip that no layer crosses upright, so a tap whose wire must go round a macro is ranked down by
 1 ps for each um of the detour, and a gate fed that way is moved. In run 20 two such wires round the west
-tower took 1.30 and 0.92 ns at slow (``runs/20``).
+tower took 1.30 and 0.92 ns at slow (``runs/20``). A register is never hung more than 400 um from its
+net's driver; beyond that it gets a buffer of its own next to it (``ccm_register_reach``, from run 27's
+clock slew of 182 ps at typical on registers 560 to 670 um from their driver). A new block keeps the
+limit, and sets it anew only from its own kit's clock slew at that distance.
 
 After detailed routing, the ECO stage (``flow/eco.tcl``) repairs slack, slew and capacitance on
 parasitics extracted from the routed wires, locks every unchanged cell while the new and resized cells
@@ -122,9 +125,12 @@ and the first round on run 22's database ended at -1.131 ns against -0.842 ns (`
 from the global routes stopped run 20's hold repair on ``GRT-0232`` (``runs/20``). Run 18's ECO took out every signal
 wire and routed the whole block again; it had 68 violations left after 16 rounds and took 2.5 hours.
 Run 20's ECO routed its 1,135 changed nets in 54 minutes at 8 threads. If the detailed router stops on
-the kept wires, the stage falls back to the whole-block route. A failed ECO leaves the best finished
-round's database, or else the detailed router's, to go on and fails ``make signoff`` at its end. It is
-part of the flow, not of the set-up.
+the kept wires, the stage falls back to the whole-block route. A round after the first whose repairs
+stop on an error of the resizer ends the rounds with the best round's database and prints the error; in
+run 27 ``repair_design`` stopped at the start of round 4 on ``RSZ-0074`` (a net's global route no longer
+reached all its pins) after round 3 had brought setup from -3.316 to -0.037 ns. Any other failed ECO
+leaves the best finished round's database, or else the detailed router's, to go on and fails ``make
+signoff`` at its end. It is part of the flow, not of the set-up.
 
 The repairs cannot shorten a path that is deep in logic, and in run 25 every setup miss left after the
 ECO was a capture register of the multiply's stage 1, whose next stage had over 4.6 ns of slack. The

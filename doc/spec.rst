@@ -491,7 +491,12 @@ each load of a free tree net (buffer, gate or register) whose wire from its driv
 to the free tree net on the load's own side that gives the same estimated arrival (from commit cc752e1;
 in run 22 two tree buffers north of ``u_wc`` and ``u_bsr`` fed eight leaf buffers and a register in
 channel W through 0.56 and 0.39 pF of routed wire, clocking those registers up to 1.1 ns late at fast
-and leaving 680 ps of clock slew at typical on ``u_stats.u_gg.read_done``); it moves each clock gate
+and leaving 680 ps of clock slew at typical on ``u_stats.u_gg.read_done``), except that a register whose
+best net's driver stands more than 400 um away is not hung there: such registers, grouped within 200
+um, get a buffer of the leaves' kind at their centre, on the net that gives their arrival with the
+buffer's delay (run 27 hung three registers 560 to 670 um from their driver and sign-off read 180 to 182
+ps of clock slew at typical on them, against 150 ps allowed; run 26 had one at 422 um with 123 ps); it
+moves each clock gate
 whose registers are off the free registers' mean by more than 0.08 ns at slow, or whose own wire goes
 round a strip; and it gives each SRAM a clock buffer beside its clock pins, fed from the tap that sets
 its lead.

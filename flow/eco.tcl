@@ -79,6 +79,13 @@ set kept_rounds 32
 
 # one round: repairs on the parasitics read last, legalization of the new and resized cells,
 # and the detailed route of the changed nets
+# A round after the first whose repairs stop on an error of the resizer returns 0 before
+# anything is routed or written, and the rounds end there with the best round's database. In
+# run 27 the resizer stopped at the start of round 4 with RSZ-0074 ("Failed to build tree from
+# global routes ... found route to 5 pins, expected 6", on a net that round 3 had changed); the
+# make rule then went on with round 3's database, as it does for any failed ECO, and failed
+# make signoff at its end although nothing of round 4 had been kept. The error is printed, and
+# the run's record names it. An error in round 1, or in the routes, still fails the stage.
 proc ccm_eco_round {round arguments kept_rounds} {
   set block [ord::get_db_block]
   lassign [ccm_eco_snapshot] cells_before nets_before
@@ -88,14 +95,22 @@ proc ccm_eco_round {round arguments kept_rounds} {
   # and after its route 75 slew and 72 capacitance violations were left.
   set ::env(SLEW_MARGIN) 20
   set ::env(CAP_MARGIN) 20
-  repair_design_helper
-  ccm_eco_electrical $round
   # Setup is repaired to the extracted figures themselves. Hold gets a margin, because the
   # detailed route after the repairs moves hold slack: in run 17 the ECO's hold repair was
   # followed by -0.023 ns after its route on the flow's extraction and -0.005 ns at sign-off.
-  set ::env(SETUP_SLACK_MARGIN) 0.0
-  set ::env(HOLD_SLACK_MARGIN) 0.05
-  repair_timing_helper
+  set repairs {
+    repair_design_helper
+    ccm_eco_electrical $round
+    set ::env(SETUP_SLACK_MARGIN) 0.0
+    set ::env(HOLD_SLACK_MARGIN) 0.05
+    repair_timing_helper
+  }
+  if {$round == 1} {
+    eval $repairs
+  } elseif {[catch $repairs message]} {
+    puts "eco round $round: the repairs stopped ($message); the rounds end, nothing of round $round is kept"
+    return 0
+  }
 
   set locked [ccm_eco_legalize_changed $cells_before]
   puts "eco round $round: $locked unchanged cells locked while the new and resized cells are legalized"
@@ -170,6 +185,7 @@ proc ccm_eco_round {round arguments kept_rounds} {
   if {![design_is_routed]} {
     utl::error FLW 131 "eco: nets left unrouted after round $round's route"
   }
+  return 1
 }
 
 # Rounds until nothing is left to repair or a round gains nothing, at most CCM_ECO_ROUNDS (4
@@ -191,7 +207,9 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
   set best_score {}
   set best_round 0
   for {set round 1} {$round <= $last} {incr round} {
-    ccm_eco_round $round $arguments $kept_rounds
+    if {![ccm_eco_round $round $arguments $kept_rounds]} {
+      break
+    }
     check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
     global_connect
     orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -188,8 +188,21 @@ proc ccm_downstream_nets {inst} {
 # gate or a register) whose wire from the driver must go round a macro is hung on the free tree
 # net, on its own side, that gives the arrival that the estimate gives it now, so the tree
 # stays balanced as it was built. Dummy loads, which drive nothing, stay.
+# A register whose new net's driver stands farther than ::ccm_register_reach (Manhattan
+# distance and detour) is not hung on that net. In run 27, u_stats.u_wc.read_done,
+# u_stats.u_gg.read_done and u_bist_west.rdata[62] in channel W went onto
+# clknet_6_12_0_clk_regs, whose driver stood 560 to 670 um east, and their clock pins had slews
+# of 180 to 182 ps at typical at sign-off against 150 ps allowed; in run 26, u_gg.read_done at
+# 422 um from its driver had 123 ps. Such registers, grouped where they lie within
+# ::ccm_register_group of each other (at most 8), get a buffer of the tree's kind at the group's
+# centre, and that buffer is hung on the free tree net that gives the group its arrival with
+# the buffer's delay added.
+set ::ccm_register_reach 400.0
+set ::ccm_register_group 200.0
 proc ccm_untangle_tree {} {
   # every arrival is read before the first move
+  set buffer [ccm_leaf_buffer]
+  set far {}
   set found {}
   foreach tap $::ccm_taps {
     set output [ccm_output $tap]
@@ -232,9 +245,95 @@ proc ccm_untangle_tree {} {
       continue
     }
     lassign [ccm_iterm_center [ccm_net_driver $best]] new_x new_y
+    set reach [expr {abs($new_x - $x) + abs($new_y - $y) + [ccm_detour $new_x $new_y $x $y]}]
+    if {![ccm_is_buffer $load] && ![ccm_is_clock_gate $load] && $reach > $::ccm_register_reach} {
+      puts [format "clock tree: %s is %.0f um round a macro from its driver, and the best net, %s, %.0f um away" \
+        $name $detour [$best getName] $reach]
+      lappend far [list $iterm $x $y $here $delay]
+      continue
+    }
     puts [format "clock tree: %s moved from %s (%.0f um round a macro) to %s (%.0f um)" \
       $name [$net getName] $detour [$best getName] [ccm_detour $new_x $new_y $x $y]]
     incr moved [ccm_move $iterm $best]
+  }
+  if {[llength $far]} {
+    incr moved [ccm_buffer_far_registers $far {*}$buffer]
+  }
+  return $moved
+}
+
+# a leaf buffer of the free tree, and its delay at slow
+proc ccm_leaf_buffer {} {
+  foreach tap $::ccm_taps {
+    if {[string match clkbuf_leaf_* [$tap getName]]} {
+      set input [ccm_arrival [ccm_sta_pin [$tap findITerm A]] slow]
+      set output [ccm_arrival [ccm_sta_pin [ccm_output $tap]] slow]
+      if {$input eq "" || $output eq ""} {
+        utl::error FLW 86 "clock tree: no arrival at the leaf buffer [$tap getName]"
+      }
+      return [list [$tap getMaster] [expr {$output - $input}]]
+    }
+  }
+  utl::error FLW 85 "clock tree: no leaf buffer to take a buffer's kind and delay from"
+}
+
+# Registers too far from every fitting tree net (see ccm_untangle_tree): each group gets a
+# buffer at its centre, of the kind that drives the tree's leaves, hung on the free tree net that
+# best gives the group's mean arrival once the buffer's own delay (read on a leaf buffer of
+# the tree at slow) is added.
+proc ccm_buffer_far_registers {far master buffer_delay} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach entry $far {
+    lassign $entry iterm x y
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      set group [lindex $groups $i]
+      lassign [lindex $group 0] first first_x first_y
+      if {[llength $group] < 8 && abs($first_x - $x) + abs($first_y - $y) <= $::ccm_register_group} {
+        lset groups $i [concat $group [list $entry]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $entry]
+    }
+  }
+  set moved 0
+  foreach group $groups {
+    set count [llength $group]
+    set x 0.0
+    set y 0.0
+    set wanted 0.0
+    set delay 0.0
+    foreach entry $group {
+      lassign $entry iterm member_x member_y here member_delay
+      set x [expr {$x + $member_x / $count}]
+      set y [expr {$y + $member_y / $count}]
+      set wanted [expr {$wanted + $here / $count}]
+      set delay [expr {$delay + $member_delay / $count}]
+    }
+    set best [ccm_best_tap $x $y $wanted [expr {$delay + $buffer_delay}] ""]
+    if {$best eq ""} {
+      utl::error FLW 87 "clock tree: no free tree net for a buffer at ([format %.0f $x], [format %.0f $y])"
+    }
+    set name ccm_clock_reach_[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ccm_clock_reach_*]]
+    set buffer [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $branch
+      incr moved
+    }
+    $buffer setLocation [ccm_dbu $x] [ccm_dbu $y]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm X] connect $branch
+    [$buffer findITerm A] connect $best
+    puts [format "clock tree: %d registers behind %s (%s, %.3f ns) at (%.0f, %.0f) on %s" \
+      $count $name [$master getName] $buffer_delay $x $y [$best getName]]
   }
   return $moved
 }
