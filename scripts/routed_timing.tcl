@@ -19,7 +19,12 @@ foreach corner {slow fast} {
 # against sign-off's -0.40 ns. Both ports are held at 0, as in sign-off's functional mode.
 unset -nocomplain ::env(CCM_SCAN_FREE)
 
-# the port budgets count from the mean clock arrival, so the SDC is read once the wires are
+# The port budgets count from the mean clock arrival (at_mean_arrival), so the SDC is read once
+# the wires are, with the tree marked as built as the flow's stages do: without the mark the SDC
+# finds the clocks ideal, puts the port delays at the clock's source, and every input port path
+# then missed hold by the clock's insertion delay (-2.015 ns at slow on pix_in_sof in run 27, and
+# -1.818 ns in run 26, where sign-off read +0.051 and +0.029 ns).
+set ::clock_tree_built 1
 read_sdc $::env(CCM_ROOT)/constraints/ccm_func.sdc
 set_propagated_clock [all_clocks]
 
