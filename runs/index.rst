@@ -158,6 +158,20 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
     list, fallback cell
 26c ECO rounds, worst-pin      run 25   sign-off STA   -0.227   -0.315    0.029    \-       \-    \-
     list
+27  block grid, worst-pin      ad25c34  placement      -3.31    -367      \-       \-       \-    \-
+    list in a full run
+27  block grid, worst-pin      ad25c34  global route   -3.27    -176      0.050    0 / 18   \-    \-
+    list in a full run
+27  block grid, worst-pin      ad25c34  detailed route -3.316   \-        -0.087   \-       0     \-
+    list in a full run
+27  block grid, worst-pin      ad25c34  ECO round 3    -0.037   \-        0.051    \-       0     \-
+    list in a full run
+27  block grid, worst-pin      ad25c34  skew step      -0.001   \-        0.051    \-       0     \-
+    list in a full run
+27  block grid, worst-pin      ad25c34  sign-off STA   -0.0007  -0.0007   0.051    \-       0     \-
+    list in a full run
+27a clock reach limit, trial   trial    global route   -2.85    -87       \-       0 / 18   \-    \-
+27a clock reach limit, trial   trial    detailed route -2.835   \-        \-       \-       0     \-
 === ========================== ======== ============== ======== ========= ======== ======== ===== ===========
 
 Records:
@@ -185,3 +199,5 @@ Records:
 - :doc:`24-corner-rc-tree-detours` (runs 23 and 24 and the trials 24a to 24c)
 - :doc:`25-booth-signoff` (run 25 and the trials 25a to 25f)
 - :doc:`26-skew-step-full-run` (run 26 and the trials 26a to 26c)
+- :doc:`27-block-grid-full-run` (run 27 and the trial 27a)
+- :doc:`release-1.0`

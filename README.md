@@ -17,27 +17,43 @@ SRAMs dark, apply unit red, statistics blue, luma yellow, control violet, AHB sl
 cells without a unit name grey. The north row stands on the north edge, the two towers on the south edge
 with the courtyard between them. The placed layout is in [doc/ccm_placed.png](doc/ccm_placed.png).
 
-**The block is not signed off.** Run 26 ([runs/26](runs/26-skew-step-full-run.rst)) ran `make signoff` as
-one command from a clean checkout of commit b1d0592 with 8 threads, the first full run with the ECO's clock
-skew step (`flow/eco_skew.tcl`), which puts registers that still miss setup behind a delay cell on their
-clock where the paths they launch have slack. `signoff` ended OPEN: 26 groups pass, and two stay open on
-their pending rows. Setup misses by 0.090 ns at slow in `func` on 2 endpoints, `u_stats.u_mac.a_op[6]`
-from `u_stats.frame_width[0]` and one fetch register (run 25: -0.314 ns on 11); one SRAM output,
-`u_stats.u_wc.u_macro/A_DOUT[52]`, drives 64.94 fF against its 64 fF limit. Hold is met at every corner in
-both modes (0.029 ns at fast), and the clock checks, antennas, routing, the kit's DRC deck (metal density
-is not checked by sign-off), LVS, grid, IR, equivalence, bench, coverage and mutants pass. Of the
-project's post-route scripts, `make routed-timing`, `make clock-report`, `make clock-ndr` and `make
-handoff` pass, and `make rc-correlation` (3 of the 100 worst paths beyond 10%) and `make stage-margins`
-fail. `runs/signoff.csv` is run 26's record.
+**The block is not signed off.** Release 1.0 is commit b1d0592 (tag `v1.0`,
+[runs/release-1.0](runs/release-1.0.rst)). Its release run is run 26
+([runs/26](runs/26-skew-step-full-run.rst)): `make signoff` run as one command from a clean checkout of
+b1d0592 with 8 threads. `signoff` ended OPEN: 26 groups pass, and two stay open on their pending rows.
+Setup misses by 0.090 ns at slow in `func` on 2 endpoints, `u_stats.u_mac.a_op[6]` from
+`u_stats.frame_width[0]` and one fetch register. One SRAM output, `u_stats.u_wc.u_macro/A_DOUT[52]`,
+drives 64.94 fF against its 64 fF limit. Hold is met at every corner in both modes (0.029 ns at fast).
+The clock checks, antennas, routing, the kit's DRC deck (sign-off does not check metal density), LVS,
+grid, IR, equivalence, bench, coverage and mutants pass. Of the project's post-route scripts, `make
+routed-timing`, `make clock-report`, `make clock-ndr` and `make handoff` pass. `make rc-correlation` (3 of
+the 100 worst paths beyond 10%) and `make stage-margins` fail. The targets table, `runs/index.rst` (rows
+26) and `runs/signoff.csv` come from run 26.
 
-Two changes since run 26 answer its two misses; no full run has them yet. The ECO reads slew, capacitance
-and fanout from the list of the worst pins, because the list of violators left the SRAM output out, and
-the skew step takes the best cell inside its margin where no cell meets it (commit 59f3ad0; on run 25's
-ECO database, which run 26 repeats, sign-off's setup came to +0.0004 ns with no electrical pin, trial
-26b). With the ECO's rounds also reading the full list, `a_op[6]` ended at -0.227 ns (trial 26c), so the
-statistics unit now registers its block grid with the frame settings and takes the width subtraction off
-that path (commit 533538e). Release 1.0 is not made. Every open item is in
-[signoff/pending](signoff/pending).
+After the release, run 27 ([runs/27](runs/27-block-grid-full-run.rst)) ran `make signoff` from a clean
+checkout of commit ad25c34, with the ECO reading the list of the worst pins, the skew step's fallback
+cell and the registered block grid. Setup came to -0.0007 ns on 1 endpoint (`u_stats.u_mac.partial[34]`),
+no slew, capacitance or fanout pin was beyond its limit, hold was met (0.051 ns) and `make rc-correlation`
+passed, but `signoff` ended FAIL: three register clock pins in channel W had 180 to 182 ps of clock slew at
+typical against 150 ps, because the clock tree step had hung them on a net whose driver stood 560 to 670
+um away. Main now limits that reach (commit 352c585), ends the ECO's rounds with the best one when the
+resizer stops on an error (run 27's fourth round stopped on `RSZ-0074`), and fixes `make routed-timing`,
+which read input port hold without the clock tree and so reported -1.818 ns in run 26 and -2.015 ns in
+run 27 where sign-off read +0.029 and +0.051 ns (commit 0729878). Run 28 is `make signoff` of those
+changes.
+
+## Release 1.0
+
+| Item | Value |
+|---|---|
+| Commit | b1d0592, tag `v1.0` |
+| Release run | run 26: `make -k signoff NUM_CORES=8` from a clean checkout, 2026-12-25, 01:55 to 06:27 UTC |
+| Sign-off | `SIGNOFF OPEN ccm (not signed off)`: 26 groups pass; slack and electrical open on their pending rows |
+| Hand-off views | `make handoff` of the release run, each read back ([doc/handoff.rst](doc/handoff.rst)); not committed |
+| CI at the release commit | `.ci/run` on a clean clone of b1d0592 with an empty HOME, rerun after the release: exit 0, 14 min 46 s |
+| Record | [runs/release-1.0](runs/release-1.0.rst): contents, sign-off state and open items |
+
+To rebuild 1.0: `git checkout v1.0 && make signoff NUM_CORES=8` (about 4.5 hours on this machine).
 
 ## RTL freeze
 
@@ -46,8 +62,8 @@ report, a review or a failing test. The first since is the BIST read-back of the
 commits 2f2fa6e and 3ca1400. The second registers the statistics unit's block grid (last block column
 and row, last block's width and height) with the other frame settings, because sign-off's worst path in
 run 26 and trial 26c ran from `u_stats.frame_width[0]` through that subtraction to the multiplier's
-operand `a_op[6]` (-0.090 and -0.227 ns, [runs/26](runs/26-skew-step-full-run.rst)); no full run has
-it yet. The outline follows from the scan-inserted netlist at 52%
+operand `a_op[6]` (-0.090 and -0.227 ns, [runs/26](runs/26-skew-step-full-run.rst)); in run 27, the
+first full run with it, `a_op[6]` was no longer among the misses. The outline follows from the scan-inserted netlist at 52%
 utilization on a 2:1 rectangle (`flow/outline.tcl`, report `outline.txt` of the floorplan stage):
 
 | Figure | Value |
