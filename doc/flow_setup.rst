@@ -116,7 +116,11 @@ are taken out and routed again, at most twice. After ``repair_design``, a step o
 the resizer leaves on extracted nets: a buffer beside each SRAM input with too slow a slew, a strong one
 beside each driver over its capacitance or slew limit, and one for each group of 8 loads of a net over
 the fanout limit. Rounds follow, each on the extraction of the last one's routes, up to four or until one
-gains nothing, and the best round's database is kept. The extraction runs in an OpenROAD process of its
+gains nothing, and the best round's database is kept. The best round is the one with the fewest slew,
+capacitance and fanout violations, and among those the least setup and hold miss, because a pin beyond
+its slew or capacitance limit is timed outside its Liberty tables. Up to run 28 the count left fanout
+out and the order was the other way round, so run 28 kept round 1 (-0.292 ns, one capacitance and six
+fanout pins) over round 2 (-0.326 ns, no capacitance pin), and sign-off failed on both. The extraction runs in an OpenROAD process of its
 own on the written database, because extraction in the ECO's own session orders every wire into branches
 and drops the router's patches, and the first round of a route beside wires so rewritten counted over
 500,000 violations (``runs/17``). Parasitics are estimated from the placement under the extraction, so
@@ -139,10 +143,11 @@ flip-flops that miss setup at slow on the extraction are grouped by their clock 
 put behind the shortest of ``sg13g2_dlygate4sd1_1``, ``sd2_1`` and ``sd3_1`` that leaves 0.05 ns of setup
 both at the registers and on the paths that they launch. A group that no cell fits keeps its clock, and
 so does every port register, because the clock checks hold port registers within 0.5 ns of the clock's
-mean arrival. The step first buffers the slew and capacitance violations that the ECO's kept round
-left, as the ECO's rounds do. Hold is then repaired to just under its worst slack before the step, so
+mean arrival. The step first buffers the slew, capacitance and fanout violations that the ECO's kept
+round left, as the ECO's rounds do. Hold is then repaired to just under its worst slack before the step, so
 that only the paths into the delayed registers are repaired, and the changed nets are routed beside the
-kept wires. The result is kept only when its extraction gains and loses nothing against the ECO's. On a
+kept wires. The result is kept when its extraction has fewer slew, capacitance and fanout violations than
+the ECO's, or as many and better setup, with hold no worse. On a
 copy of run 25's database the step put ten registers of ``u_stats.u_mac.partial`` behind five delay
 cells and added hold cells on their scan inputs. At sign-off setup went from -0.314 to -0.090 ns at
 slow, hold from 0.032 to 0.029 ns at fast, and the electrical misses from two pins to one (``runs/25``).

@@ -496,7 +496,6 @@ best net's driver stands more than 400 um away is not hung there: such registers
 um, get a buffer of the leaves' kind at their centre, on the net that gives their arrival with the
 buffer's delay (run 27 hung three registers 560 to 670 um from their driver and sign-off read 180 to 182
 ps of clock slew at typical on them, against 150 ps allowed; run 26 had one at 422 um with 123 ps); it
-moves each clock gate
-whose registers are off the free registers' mean by more than 0.08 ns at slow, or whose own wire goes
-round a strip; and it gives each SRAM a clock buffer beside its clock pins, fed from the tap that sets
-its lead.
+moves each clock gate whose registers are off the free registers' mean by more than 0.08 ns at slow, or
+whose own wire goes round a strip; and it gives each SRAM a clock buffer beside its clock pins, fed from
+the tap that sets its lead.

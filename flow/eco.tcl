@@ -68,7 +68,7 @@ if {![grt::have_routes]} {
 # resizer then routes each changed net again, which stopped run 20's hold repair with GRT-0232.
 estimate_parasitics -placement
 ccm_eco_extract $::env(RESULTS_DIR)/5_2_detail.odb 5_2_eco_before
-lassign [ccm_eco_figures before] setup hold slew capacitance
+lassign [ccm_eco_figures before] setup hold slew capacitance fanout
 
 # the route stage's settings and antenna rounds (the flow's detail_route.tcl)
 set arguments [ccm_eco_route_arguments $::env(REPORTS_DIR)/5_2_eco_drc.rpt]
@@ -192,7 +192,7 @@ proc ccm_eco_round {round arguments kept_rounds} {
 # unless set). Each round repairs on the extraction of the last one's routes, since the estimate
 # of the changed nets misses: on trial 21's database the first round's repairs reported setup
 # met, and its route was extracted at -0.842 ns; the second round took that to -0.589 ns.
-if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
+if {$setup >= 0 && $hold >= 0 && $slew + $capacitance + $fanout == 0} {
   puts "eco: nothing to repair"
   file copy -force $::env(RESULTS_DIR)/5_2_detail.odb $::env(RESULTS_DIR)/5_2_route.odb
 } else {
@@ -202,8 +202,12 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   set last [expr {[info exists ::env(CCM_ECO_ROUNDS)] ? $::env(CCM_ECO_ROUNDS) : 4}]
   # A round can end worse than the one before (on trial 21's database the third round went from
-  # -0.589 to -0.922 ns), so each round's database is kept when it is the best so far, by the sum
-  # of setup and hold misses and then by the count of slew and capacitance violations.
+  # -0.589 to -0.922 ns), so each round's database is kept when it is the best so far: first by
+  # the count of slew, capacitance and fanout violations, then by the sum of setup and hold misses.
+  # A pin beyond its slew or capacitance limit is timed outside its Liberty tables, so a round's
+  # slack is only taken as it stands once it has fewer such pins. In run 28 round 1 (-0.292 ns,
+  # one capacitance pin, and six fanout pins that the count then left out) was kept over round 2
+  # (-0.326 ns, no capacitance pin), and sign-off failed on setup and on the seven pins.
   set best_score {}
   set best_round 0
   for {set round 1} {$round <= $last} {incr round} {
@@ -215,21 +219,21 @@ if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
     orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
     # the written database extracted in a process of its own, as before the repairs
     ccm_eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_2_eco_round$round
-    set before [list $setup $hold [expr {$slew + $capacitance}]]
-    lassign [ccm_eco_figures "after round $round"] setup hold slew capacitance
-    set score [list [expr {min($setup, 0.0) + min($hold, 0.0)}] [expr {$slew + $capacitance}]]
-    if {$best_round == 0 || [lindex $score 0] > [lindex $best_score 0] + 0.001
-        || ([lindex $score 0] > [lindex $best_score 0] - 0.001 && [lindex $score 1] < [lindex $best_score 1])} {
+    set before [list $setup $hold [expr {$slew + $capacitance + $fanout}]]
+    lassign [ccm_eco_figures "after round $round"] setup hold slew capacitance fanout
+    set score [list [expr {$slew + $capacitance + $fanout}] [expr {min($setup, 0.0) + min($hold, 0.0)}]]
+    if {$best_round == 0 || [lindex $score 0] < [lindex $best_score 0]
+        || ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] > [lindex $best_score 1] + 0.001)} {
       set best_score $score
       set best_round $round
       file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_eco_best.odb
     }
-    if {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0} {
+    if {$setup >= 0 && $hold >= 0 && $slew + $capacitance + $fanout == 0} {
       break
     }
     lassign $before setup_before hold_before electrical_before
     if {$setup < $setup_before + 0.01 && $hold < $hold_before + 0.01
-        && $slew + $capacitance >= $electrical_before} {
+        && $slew + $capacitance + $fanout >= $electrical_before} {
       puts "eco: round $round gained nothing, no further round"
       break
     }

@@ -151,9 +151,10 @@ proc ccm_eco_figures {label} {
   set violators [ccm_eco_violators]
   set slew [llength [lsearch -all -index 0 $violators slew]]
   set capacitance [llength [lsearch -all -index 0 $violators capacitance]]
-  puts [format "eco %s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
-    $label $setup $hold $slew $capacitance]
-  return [list $setup $hold $slew $capacitance]
+  set fanout [llength [lsearch -all -index 0 $violators fanout]]
+  puts [format "eco %s: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance and %d fanout violations" \
+    $label $setup $hold $slew $capacitance $fanout]
+  return [list $setup $hold $slew $capacitance $fanout]
 }
 
 # A pin of the iterm's cell, moved off a macro's edge by the given distance, in microns

@@ -38,7 +38,7 @@ proc ccm_skew_slacks {registers} {
 
 estimate_parasitics -placement
 ccm_eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_2_skew_before
-lassign [ccm_eco_figures "skew, before"] setup_before hold_before slew_before capacitance_before
+lassign [ccm_eco_figures "skew, before"] setup_before hold_before slew_before capacitance_before fanout_before
 
 lassign [ccm_eco_snapshot] cells_before nets_before
 global_route -start_incremental
@@ -47,9 +47,9 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
-# slew and capacitance left by the ECO's kept round
+# slew, capacitance and fanout left by the ECO's kept round
 set buffers 0
-if {$slew_before + $capacitance_before > 0} {
+if {$slew_before + $capacitance_before + $fanout_before > 0} {
   set buffers [ccm_eco_electrical skew]
 }
 
@@ -193,14 +193,16 @@ if {$moved == 0 && $buffers == 0} {
   global_connect
   orfs_write_db $::env(RESULTS_DIR)/5_2_skew.odb
 
-  # kept only when the extraction of its routes gains and loses nothing
+  # Kept when the extraction of its routes has fewer slew, capacitance and fanout violations, or
+  # as many and better setup, and hold no worse, by the ECO's order of rounds. In run 28 the step
+  # put 14 buffers on the pins that the ECO had left, lost 0.011 ns of setup, and was dropped.
   ccm_eco_extract $::env(RESULTS_DIR)/5_2_skew.odb 5_2_skew_after
-  lassign [ccm_eco_figures "skew, after"] setup hold slew capacitance
-  set electrical [expr {$slew + $capacitance}]
-  set electrical_before [expr {$slew_before + $capacitance_before}]
-  if {$setup >= $setup_before - 0.001 && $hold >= min(0.0, $hold_before) - 0.001
-      && $electrical <= $electrical_before
-      && ($setup > $setup_before + 0.001 || $electrical < $electrical_before)} {
+  lassign [ccm_eco_figures "skew, after"] setup hold slew capacitance fanout
+  set electrical [expr {$slew + $capacitance + $fanout}]
+  set electrical_before [expr {$slew_before + $capacitance_before + $fanout_before}]
+  if {$hold >= min(0.0, $hold_before) - 0.001
+      && ($electrical < $electrical_before
+          || ($electrical == $electrical_before && $setup > $setup_before + 0.001))} {
     puts "skew: the step's database is kept"
   } else {
     puts "skew: no gain on the extraction, the ECO's database stays"
