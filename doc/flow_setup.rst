@@ -118,9 +118,10 @@ beside each driver over its capacitance or slew limit, and one for each group of
 the fanout limit. Rounds follow, each on the extraction of the last one's routes, up to four or until one
 gains nothing, and the best round's database is kept. The best round is the one with the fewest slew,
 capacitance and fanout violations, and among those the least setup and hold miss, because a pin beyond
-its slew or capacitance limit is timed outside its Liberty tables. Up to run 28 the count left fanout
-out and the order was the other way round, so run 28 kept round 1 (-0.292 ns, one capacitance and six
-fanout pins) over round 2 (-0.326 ns, no capacitance pin), and sign-off failed on both. The extraction runs in an OpenROAD process of its
+its slew or capacitance limit is timed outside its Liberty tables. Up to run 28 the order was the other
+way round, so run 28 kept round 1 (-0.292 ns, one capacitance pin) over round 2 (-0.326 ns, none), and
+sign-off failed on both. Fanout is counted without antenna diodes, as sign-off counts it: the timer's
+fanout list counts them, and in run 28 it listed six pins over 8 that drove 2 to 5 loads. The extraction runs in an OpenROAD process of its
 own on the written database, because extraction in the ECO's own session orders every wire into branches
 and drops the router's patches, and the first round of a route beside wires so rewritten counted over
 500,000 violations (``runs/17``). Parasitics are estimated from the placement under the extraction, so

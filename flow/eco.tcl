@@ -206,8 +206,8 @@ if {$setup >= 0 && $hold >= 0 && $slew + $capacitance + $fanout == 0} {
   # the count of slew, capacitance and fanout violations, then by the sum of setup and hold misses.
   # A pin beyond its slew or capacitance limit is timed outside its Liberty tables, so a round's
   # slack is only taken as it stands once it has fewer such pins. In run 28 round 1 (-0.292 ns,
-  # one capacitance pin, and six fanout pins that the count then left out) was kept over round 2
-  # (-0.326 ns, no capacitance pin), and sign-off failed on setup and on the seven pins.
+  # one capacitance pin) was kept over round 2 (-0.326 ns, none), and sign-off failed on both
+  # setup and that pin.
   set best_score {}
   set best_round 0
   for {set round 1} {$round <= $last} {incr round} {

@@ -130,6 +130,15 @@ proc ccm_eco_violators {{margin 0.0}} {
       if {$pin eq "NULL"} {
         utl::error FLW 134 "eco: no pin $name from $report"
       }
+      # Antenna diodes count as loads in the fanout list but not at sign-off: in run 28 every
+      # pin listed over 8 had 2 to 5 loads and the rest diodes.
+      if {$kind eq "fanout"} {
+        set loads [ccm_eco_loads [sta::sta_to_db_pin $pin]]
+        if {$loads <= $limit} {
+          continue
+        }
+        set slack [expr {$limit - $loads}]
+      }
       lappend found [list $kind $pin $slack $limit]
     } elseif {[string trim $line] ne "" && ![regexp {^(Pin|-+)} $line]} {
       utl::error FLW 135 "eco: line not read in $report: $line"
@@ -144,7 +153,21 @@ proc ccm_eco_violators {{margin 0.0}} {
   return $found
 }
 
-# setup and hold worst slack, and the slew and capacitance pins over their limits
+# input pins on the driver's net, antenna diodes left out
+proc ccm_eco_loads {iterm} {
+  set net [$iterm getNet]
+  set loads 0
+  if {$net ne "NULL"} {
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        incr loads
+      }
+    }
+  }
+  return $loads
+}
+
+# setup and hold worst slack, and the slew, capacitance and fanout pins over their limits
 proc ccm_eco_figures {label} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -205,7 +228,7 @@ proc ccm_eco_electrical {round} {
     if {$kind eq "fanout"} {
       set loads {}
       foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
           lassign [$load getAvgXY] ok x y
           lappend loads [list $x $load]
         }
