@@ -3,8 +3,9 @@
 
 Reads the global-route log of flow/global_route.tcl and passes only when the clock tree gave
 its rule to at least one net and every such net still has it after the repairs. The logs of
-the later stages that route globally again (the ECO's incremental route) are read too: in none
-of them may the router take a rule off a net (GRT-0273). A missing log or count line fails.
+the later stages that route globally again (the route stage's antenna repair, the ECO's
+incremental routes) are read too: in none of them may the router take a rule off a net
+(GRT-0273). A missing log or count line fails.
 """
 import re
 import sys
