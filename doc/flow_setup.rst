@@ -86,9 +86,12 @@ While global route keeps overflow, the router takes the rule off one clock net p
 rip-up (``GRT-0273``); on the first floorplan that step never ended (run 10), and the block was built
 with ``-apply_ndr none`` until the towers floorplan routed without overflow (trial 17n, runs/17: 222
 nets with the rule, no overflow, no ``GRT-0273``). ``make clock-ndr`` reads the logs of the global-route
-stage and of the ECO, and fails when a net lost its rule or the router took one off in either; ``make
-signoff`` runs it. In run 18 the global-route stage kept all 222 rules, and the ECO's incremental global
-route, which allows congestion, took the rule off two clock nets (``GRT-0273``). A new block keeps
+stage, of the route stage, whose antenna repair routes globally again, and of the ECO and its skew step,
+and fails when a net lost its rule or the router took one off in any of them; ``make signoff`` runs it.
+In run 18 the global-route stage kept all 222 rules, and the ECO's incremental global route, which allows
+congestion, took the rule off two clock nets (``GRT-0273``). In run 28 the antenna repairs of the
+global-route and route stages took it off one clock net each, where those stages' incremental routes
+left 18 one-track overflows; the route stage's log was read from run 28 on. A new block keeps
 the rule and this check; it turns the rule off only on a floorplan that still overflows, and says so
 in its pending list.
 
@@ -311,14 +314,20 @@ extraction (within 5%) and the global-route delay of the 100 worst setup paths w
 delay (within 10%). On run 18's detailed-routed database, with the platform's correlation before the
 table, the unit R of every layer was within 1.4% of extraction, the capacitance of Metal2 was 21.5% high
 and that of Metal5 54.8% low, and 24 of the 100 paths were off by more than 10% (29.9% at most, mean
--3.0%); the first floorplan (``runs/09``) gave 24% and 54% and 11 paths. The table fitted there is now in
-the set-up; no full pass has run with it yet, so ``make rc-correlation`` has not been seen to pass.
+-3.0%); the first floorplan (``runs/09``) gave 24% and 54% and 11 paths. The table fitted there is in the
+set-up. With it, ``make rc-correlation`` found every layer within 1.9% and 3 paths beyond 10% in runs 25
+and 26, passed in run 27, and found every layer within 0.9% and 2 paths beyond 10% (largest 10.30%, mean
++1.43%) in run 28. Each run of the check writes the correlation table, per layer and per path, to
+``build/checks/rc/rc_correlation.txt``; run 28's is committed as ``flow/setup/rc_correlation.txt``.
 
 Stage margins
 -------------
 
 ``flow/stage_margins.toml`` holds the setup and hold margins of placement, clock tree and global routing,
 each with its reason. The clock-tree and global-route margins are also the repair margins of those
-stages. None has been measured on the towers floorplan: the placement margins are unset and the others
-hold the earlier repair margin of 0.05 ns, so ``make stage-margins`` fails until a pass of this floorplan
-reaches sign-off and the margins are set from its drift.
+stages. The placement margins are run 24's drift to sign-off. The clock-tree and global-route margins
+hold the earlier repair margin of 0.05 ns, and ``make stage-margins`` failed in runs 25 to 28.
+In run 28 the drift from global route was -2.558 ns of setup, most of it the ECO's
+repair of the paths that global route left failing, and from the clock tree +0.301 ns at slow and
+-0.923 ns at fast. A new block sets its margins from its own drift, and takes a repair margin from it
+only where global route ends near that margin.

@@ -499,3 +499,12 @@ ps of clock slew at typical on them, against 150 ps allowed; run 26 had one at 4
 moves each clock gate whose registers are off the free registers' mean by more than 0.08 ns at slow, or
 whose own wire goes round a strip; and it gives each SRAM a clock buffer beside its clock pins, fed from
 the tap that sets its lead.
+
+The flow's stage margins (``flow/stage_margins.toml``) are the slack that each stage must leave for the
+stages after it. Placement keeps 0.76 ns of setup and 0.58 ns of hold, the drift to sign-off measured on
+run 24, because it times ideal clocks on placement parasitics. The clock tree and global route keep 0.05
+ns for setup and hold, and repair to that margin. Their measured drift is larger (run 28: +0.301 ns of
+setup at slow from the clock tree and -2.558 ns from global route), but most of the global-route drift is
+the ECO's repair of paths that global route left failing, and raising the clock tree's repair margin to 1.0
+ns made global route worse (trial 25e). The margins therefore stay as they are until global route ends
+near its margin, and ``make stage-margins`` fails meanwhile.

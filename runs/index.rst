@@ -172,6 +172,18 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
     list in a full run
 27a clock reach limit, trial   trial    global route   -2.85    -87       \-       0 / 18   \-    \-
 27a clock reach limit, trial   trial    detailed route -2.835   \-        \-       \-       0     \-
+28  clock reach limit in a     0729878  placement      -3.31    -367      \-       \-       \-    \-
+    full run
+28  clock reach limit in a     0729878  clock tree     +0.009   0.000     0.050    \-       \-    \-
+    full run
+28  clock reach limit in a     0729878  global route   -2.85    -87.2     -0.15    0 / 18   \-    \-
+    full run
+28  clock reach limit in a     0729878  detailed route -2.835   \-        -0.087   \-       0     \-
+    full run
+28  clock reach limit in a     0729878  ECO round 1    -0.292   \-        0.048    \-       0     \-
+    full run
+28  clock reach limit in a     0729878  sign-off STA   -0.292   -2.25     0.048    \-       0     \-
+    full run
 === ========================== ======== ============== ======== ========= ======== ======== ===== ===========
 
 Records:
@@ -200,4 +212,5 @@ Records:
 - :doc:`25-booth-signoff` (run 25 and the trials 25a to 25f)
 - :doc:`26-skew-step-full-run` (run 26 and the trials 26a to 26c)
 - :doc:`27-block-grid-full-run` (run 27 and the trial 27a)
+- :doc:`28-clock-reach-full-run`
 - :doc:`release-1.0`

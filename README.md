@@ -36,11 +36,20 @@ cell and the registered block grid. Setup came to -0.0007 ns on 1 endpoint (`u_s
 no slew, capacitance or fanout pin was beyond its limit, hold was met (0.051 ns) and `make rc-correlation`
 passed, but `signoff` ended FAIL: three register clock pins in channel W had 180 to 182 ps of clock slew at
 typical against 150 ps, because the clock tree step had hung them on a net whose driver stood 560 to 670
-um away. Main now limits that reach (commit 352c585), ends the ECO's rounds with the best one when the
-resizer stops on an error (run 27's fourth round stopped on `RSZ-0074`), and fixes `make routed-timing`,
-which read input port hold without the clock tree and so reported -1.818 ns in run 26 and -2.015 ns in
-run 27 where sign-off read +0.029 and +0.051 ns (commit 0729878). Run 28 is `make signoff` of those
-changes.
+um away.
+
+Run 28 ([runs/28](runs/28-clock-reach-full-run.rst)) ran `make signoff` from a clean checkout of commit
+0729878, which limits that reach, ends the ECO's rounds with the best one when the resizer stops on an
+error, and fixes `make routed-timing` (it had read input port hold without the clock tree, -1.818 ns in
+run 26 and -2.015 ns in run 27 where sign-off read +0.029 and +0.051 ns). `signoff` ended OPEN, as for
+the release: 26 groups pass, the clock checks among them (140.61 ps at most), and slack and electrical stay
+open. Setup misses by 0.292 ns on 21 endpoints, all in the statistics unit's sequencer and its operand
+select (`u_stats.u_mac.a_op[15]` from the block column register), because this time the ECO's first round
+was its best. One ECO buffer drives 338.4 fF against 300, because the ECO ranked its rounds by setup
+before electrical violations. `make routed-timing` now agrees with sign-off. `make rc-correlation` (2
+paths beyond 10%, largest 10.30%), `make clock-ndr` (the rule taken off one clock net in each of two
+antenna repairs) and `make stage-margins` fail. Since run 28 the ECO ranks its rounds by slew,
+capacitance and fanout violations first (commits 4fd3358 and 9734d44); no full run has that yet.
 
 ## Release 1.0
 
@@ -121,7 +130,7 @@ rounds and 10 its skew step; in sign-off the kit's DRC deck ran 79 minutes), and
 | `make reset-x`, `make reset-x-bad` | four-state simulation in Icarus: no control output unknown after reset, and the same failing on faulty copies |
 | `make scan-shift`, `make scan-shift-bad` | a shift through all nine chains of the placed netlist, and the same failing on a broken chain |
 | `make rc-correlation`, `make rc-correlation-bad` | unit R and C by layer and the 100 worst setup paths, the global-route estimate against extraction of the detailed-routed database before the ECO, and the same failing on a wrong layer RC |
-| `make clock-ndr`, `make clock-ndr-bad` | every clock net keeps the clock tree's non-default rule through global route (log of `flow/global_route.tcl`) and the ECO's incremental global route (no `GRT-0273`), and the same failing on a lost rule, on no rule and on an ECO log with a rule taken off |
+| `make clock-ndr`, `make clock-ndr-bad` | every clock net keeps the clock tree's non-default rule through global route (log of `flow/global_route.tcl`) and the later incremental global routes of the route stage's antenna repair, the ECO and its skew step (no `GRT-0273`), and the same failing on a lost rule, on no rule and on an ECO log with a rule taken off |
 | `make clock-report`, `make clock-report-bad` | skew and insertion delay by clock and corner on extracted parasitics, and the same failing on cut clock pins |
 | `make stage-margins`, `make stage-margins-bad` | drift of each stage's slack to sign-off against `flow/stage_margins.toml`, and the same failing on a bad case |
 | `make routed-timing` | the clock tree stage's slack and SRAM pin report (R11) on the routed block with sign-off's parasitics |
@@ -147,31 +156,33 @@ BIST, each reset alone with a transfer in the first cycle after it), the two-fra
 generated flow set-up with its reference ([doc/flow_setup.rst](doc/flow_setup.rst)), the towers floorplan
 with the macro gap from a DRC run of each pair, its floorplan check with four bad cases, grid, scan
 stitching by location with the shift simulation, the designed clock trees with the SRAM clock offset and
-no tree wire round a strip, the flow timed at sign-off's corner capacitance, and in runs 25 and 26: global
-route without overflow, every clock net with its rule, hold met at every corner in both modes, the `clocks`
-checks (clock pin slew and port register skew), antennas, routing, LVS, grid and IR, and an ECO of four
-rounds that hands on its best round, the clock skew step after it (run 26), every clock net keeping its
-non-default rule (`make clock-ndr`), `make routed-timing`, `make clock-report`, and the hand-off views
-built by `make handoff` from run 26's final database and read back by the tools that use them
-([doc/handoff.rst](doc/handoff.rst)).
+no tree wire round a strip, the flow timed at sign-off's corner capacitance, and in runs 26 and 28: hold
+met at every corner in both modes, the `clocks` checks (clock pin slew and port register skew), antennas,
+routing, the kit's DRC deck, LVS, grid and IR, an ECO of up to four rounds that hands on its best round,
+the clock skew step after it, `make clock-report`, and the hand-off views built by `make handoff` from
+the final database and read back by the tools that use them ([doc/handoff.rst](doc/handoff.rst)). `make
+routed-timing` agrees with sign-off from run 28 on.
 
-Open, each in [signoff/pending](signoff/pending) with its figure (run 26):
+Open, each in [signoff/pending](signoff/pending) with its figure (run 28, release 1.0's in
+[runs/release-1.0](runs/release-1.0.rst)):
 
-- Setup -0.090 ns at slow in `func` on 2 endpoints: `u_stats.u_mac.a_op[6]`, whose path from
-  `u_stats.frame_width[0]` runs through the width subtraction and the block column compare, and whose
-  launched paths had too little slack for a delay cell; and `u_apply.u_fetch.difference[28]` (-0.005 ns).
-  The skew step's fallback cell and the registered block grid (commits 59f3ad0 and 533538e) answer it; no
-  full run has them.
-- Capacitance 0.94 fF over the 64 fF limit on one SRAM output, which the ECO did not see because the
-  list of violators it read left the pin out; the ECO now reads the list of the worst pins (59f3ad0).
-- The ECO's rounds after the first lose setup, because the nets that a round changes are estimated from
-  placement and come out longer when routed beside the kept wires.
-- `make rc-correlation`: every layer's unit R and C within 1.9% of extraction, but 3 of the 100 worst
-  paths are beyond 10% (largest 11.77%, mean +3.27%).
-- `make stage-margins`: the drift to sign-off from placement (-1.070 ns setup) and from global route
-  (-0.420 ns setup, -0.119 ns hold, both including the ECO and its skew step) is beyond the margins set
-  from run 24, and the clock tree's (+0.056 ns at slow, -0.909 ns at fast) beyond its 0.05 ns margin,
-  which is also its repair margin and which a trial raised to 1.0 ns without gain.
+- Setup -0.292 ns at slow in `func` on 21 endpoints, all in the statistics unit's sequencer and operand
+  select: `u_stats.u_mac.a_op[15]` from the block column register through the column compares, the
+  select decode and the operand multiplexer, whose inputs come from SRAM read registers in both towers
+  and the north row, and the sequencer's `step` and `phase` registers. The ECO's rounds, the skew step
+  and the registered block grid have not closed it (run 27: -0.0007 ns, run 26: -0.090 ns). The next
+  change is in the RTL: decode the operand selects from the sequencer's next state and register them.
+- Capacitance on one ECO buffer, 338.4 fF against 300 at slow, kept because the ECO ranked its rounds by
+  setup first; the rounds are now ranked by slew, capacitance and fanout violations first.
+- `make rc-correlation`: every layer's unit R and C within 0.9% of extraction, 2 of the 100 worst paths
+  beyond 10% (largest 10.30%, mean +1.43%); run 27 passed.
+- `make clock-ndr`: the router took the clock tree's rule off one clock net in each of the antenna repairs
+  of the global-route and route stages, where the incremental routes after the repairs left 18 one-track
+  overflows. Those overflows came with commit 533538e; runs 25 and 26 had none.
+- `make stage-margins`: the drift to sign-off from placement (-1.438 ns setup, -0.637 ns hold), from the
+  clock tree (+0.301 ns at slow, -0.923 ns at fast) and from global route (-2.558 ns setup, including the
+  ECO's repair, and -0.198 ns hold) is beyond the margins. The clock-tree and global-route margins are
+  also the repair margins, and a trial that raised the clock tree's to 1.0 ns made global route worse.
 - Two mutant survivors that no port shows within the specification: a fetch word dropped only after a line
   shorter than 8 pixels, whose pixels the specification leaves unspecified, and a pixel counter step before
   the first start of frame, whose pixels use the default position either way.
