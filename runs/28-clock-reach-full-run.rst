@@ -153,6 +153,42 @@ the operand selects from the sequencer's next state and register them, so that o
 multiplexer lie before ``a_op``, with each select taking the same value in the same cycle as now. Neither
 the bench nor a run has it yet.
 
+Trial 28a: the ECO's new order of rounds
+----------------------------------------
+
+Trial 28a ran ``flow/eco.tcl`` of commit 4fd3358 (rounds ranked by slew, capacitance and fanout
+violations first, fanout still counted with antenna diodes) on a copy of run 28's detailed-routed
+database, at 8 threads. Its first rounds repeat run 28's, figure for figure, with the fanout counts
+added::
+
+    eco before: setup -2.835 ns, hold -0.087 ns, 96 slew, 54 capacitance and 10 fanout violations
+    eco after round 1: setup -0.292 ns, hold 0.048 ns, 0 slew, 1 capacitance and 6 fanout violations
+    eco after round 2: setup -0.326 ns, hold 0.053 ns, 0 slew, 0 capacitance and 4 fanout violations
+    eco after round 3: setup -0.322 ns, hold 0.053 ns, 0 slew, 0 capacitance and 2 fanout violations
+    eco round 4: 46 nets changed by the repairs
+    Signal 11 received
+
+Because the fanout count went down, round 3 counted as a gain and round 4 ran, and OpenROAD crashed in
+it (a segmentation fault after the repairs, before the route). In the flow the make rule then goes on
+with the best round's database (round 3) and writes ``eco_failed.txt``, which fails ``make signoff``.
+With the count of commit 9734d44, which leaves diodes out as sign-off does, every round here has no
+fanout pin, round 3 gains nothing over round 2, and round 3 is kept without a fourth round; that follows
+from the figures above and was not run. The trial then took round 3's database through the skew step,
+fill, finish and ``signoff run --only slack,electrical,clocks``: the skew step's acceptance, which still counted diodes, took its database for one fanout pin fewer
+although setup went from -0.322 to -0.344 ns::
+
+    eco skew, before: setup -0.322 ns, hold 0.053 ns, 0 slew, 0 capacitance and 2 fanout violations
+    eco skew, after: setup -0.344 ns, hold 0.021 ns, 0 slew, 0 capacitance and 1 fanout violations
+    skew: the step's database is kept
+
+Sign-off's timing groups on that database (with the pending list of 4fd3358): setup -0.344 ns on 8 of
+10,703 endpoints (1.348 ns in all; run 28: 21 endpoints, 2.252 ns), again ``a_op[15]`` from the column
+register; no slew, capacitance or fanout pin over its limit, so the electrical row had nothing under it;
+hold 0.021 ns. ``clocks`` failed on one pin: the skew step had put ``u_bist_north.rdata[16]`` alone behind
+a ``sg13g2_dlygate4sd1_1``, and its clock pin had 248.35 ps of slew at typical against 150. The skew step
+does not check the clock slew of the registers it moves; that is a weakness of the step, found here,
+and not yet fixed. DRC, LVS and the other groups were not run on the trial's database.
+
 Not checked, and weaknesses found
 ---------------------------------
 
@@ -167,4 +203,6 @@ Not checked, and weaknesses found
 - ``make clock-ndr`` did not read the route stage's log before this run, so the runs before it were not
   checked for a rule taken off there.
 - The ECO's new order of rounds has been tried only by reasoning on this run's figures and, for the
-  counting, on its final database; trial 28a (below) reran the ECO with the first of the two commits.
+  counting, on its final database; trial 28a (above) reran the ECO with the first of the two commits,
+  whose fanout count still took in antenna diodes.
+- The skew step moves a register's clock without checking that register's clock pin slew (trial 28a).

@@ -184,6 +184,10 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
     full run
 28  clock reach limit in a     0729878  sign-off STA   -0.292   -2.25     0.048    \-       0     \-
     full run
+28a ECO rounds by violations   run 28   ECO round 3    -0.322   \-        0.053    \-       0     \-
+    first, trial
+28a ECO rounds by violations   run 28   sign-off STA   -0.344   -1.35     0.021    \-       \-    \-
+    first, trial
 === ========================== ======== ============== ======== ========= ======== ======== ===== ===========
 
 Records:
@@ -212,5 +216,5 @@ Records:
 - :doc:`25-booth-signoff` (run 25 and the trials 25a to 25f)
 - :doc:`26-skew-step-full-run` (run 26 and the trials 26a to 26c)
 - :doc:`27-block-grid-full-run` (run 27 and the trial 27a)
-- :doc:`28-clock-reach-full-run`
+- :doc:`28-clock-reach-full-run` (run 28 and the trial 28a)
 - :doc:`release-1.0`

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``b1d0592`` (git tag ``v1.0``). **It is not signed off**: ``signoff`` ends ``SIGNOFF
+Release 1.0 is commit ``b1d0592``. **It is not signed off**: ``signoff`` ends ``SIGNOFF
 OPEN`` on it, with setup and one capacitance pin open on their pending rows. It is handed to chip
 integration as the best routed block so far, with the figures below and the open items at the end.
 
@@ -16,7 +16,7 @@ checkout of ``b1d0592`` in an empty build folder, one command on 8 threads, star
 and ``signoff: failed: rc-correlation stage-margins``.
 
 After the release, ``.ci/run`` was run again on a clean clone of ``b1d0592`` with an empty HOME on the
-same machine: exit 0 in 14 min 46 s. The release stays buildable from its commit: ``git checkout v1.0 &&
+same machine: exit 0 in 14 min 46 s. The release stays buildable from its commit: ``git checkout b1d0592 &&
 make signoff NUM_CORES=8``.
 
 What 1.0 contains

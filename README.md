@@ -17,8 +17,8 @@ SRAMs dark, apply unit red, statistics blue, luma yellow, control violet, AHB sl
 cells without a unit name grey. The north row stands on the north edge, the two towers on the south edge
 with the courtyard between them. The placed layout is in [doc/ccm_placed.png](doc/ccm_placed.png).
 
-**The block is not signed off.** Release 1.0 is commit b1d0592 (tag `v1.0`,
-[runs/release-1.0](runs/release-1.0.rst)). Its release run is run 26
+**The block is not signed off.** Release 1.0 is commit b1d0592
+([runs/release-1.0](runs/release-1.0.rst)). Its release run is run 26
 ([runs/26](runs/26-skew-step-full-run.rst)): `make signoff` run as one command from a clean checkout of
 b1d0592 with 8 threads. `signoff` ended OPEN: 26 groups pass, and two stay open on their pending rows.
 Setup misses by 0.090 ns at slow in `func` on 2 endpoints, `u_stats.u_mac.a_op[6]` from
@@ -49,20 +49,22 @@ was its best. One ECO buffer drives 338.4 fF against 300, because the ECO ranked
 before electrical violations. `make routed-timing` now agrees with sign-off. `make rc-correlation` (2
 paths beyond 10%, largest 10.30%), `make clock-ndr` (the rule taken off one clock net in each of two
 antenna repairs) and `make stage-margins` fail. Since run 28 the ECO ranks its rounds by slew,
-capacitance and fanout violations first (commits 4fd3358 and 9734d44); no full run has that yet.
+capacitance and fanout violations first (commits 4fd3358 and 9734d44). Trial 28a ran the first of those on run
+28's routed database: no electrical pin and setup -0.344 ns on 8 endpoints at sign-off, but OpenROAD crashed
+in its fourth ECO round and its skew step left one clock pin at 248 ps (runs/28). No full run has them yet.
 
 ## Release 1.0
 
 | Item | Value |
 |---|---|
-| Commit | b1d0592, tag `v1.0` |
+| Commit | b1d0592 |
 | Release run | run 26: `make -k signoff NUM_CORES=8` from a clean checkout, 2026-12-25, 01:55 to 06:27 UTC |
 | Sign-off | `SIGNOFF OPEN ccm (not signed off)`: 26 groups pass; slack and electrical open on their pending rows |
 | Hand-off views | `make handoff` of the release run, each read back ([doc/handoff.rst](doc/handoff.rst)); not committed |
 | CI at the release commit | `.ci/run` on a clean clone of b1d0592 with an empty HOME, rerun after the release: exit 0, 14 min 46 s |
 | Record | [runs/release-1.0](runs/release-1.0.rst): contents, sign-off state and open items |
 
-To rebuild 1.0: `git checkout v1.0 && make signoff NUM_CORES=8` (about 4.5 hours on this machine).
+To rebuild 1.0: `git checkout b1d0592 && make signoff NUM_CORES=8` (about 4.5 hours on this machine).
 
 ## RTL freeze
 
