@@ -82,13 +82,26 @@ module ccm_luma (
     .gated_clk   (size_clk)
   );
 
+  // The last pixel positions and the size check are loaded with the size, from the shadow
+  // values, to keep the subtractors and compares off the frame-status path.
+  logic [10:0] width_last;
+  logic [10:0] height_last;
+  logic        size_bad;
+
   always_ff @(posedge size_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_width <= 11'd1920;
       active_height <= 11'd1080;
+      width_last <= 11'd1919;
+      height_last <= 11'd1079;
+      size_bad <= 1'b0;
     end else begin
       active_width <= shadow_width;
       active_height <= shadow_height;
+      width_last <= shadow_width - 11'd1;
+      height_last <= shadow_height - 11'd1;
+      size_bad <= (shadow_width < 11'd64) || (shadow_width > 11'd1920)
+               || (shadow_height < 11'd104) || (shadow_height > 11'd1080);
     end
   end
 
@@ -163,9 +176,6 @@ module ccm_luma (
   end
 
   // frame checks on the stage 1 pixel
-  logic [10:0] width_last;
-  logic [10:0] height_last;
-  logic        size_bad;
   logic        pixel_bad;
   logic        x_end;
   logic        y_end;
@@ -178,10 +188,6 @@ module ccm_luma (
   logic        pixel_good;
   logic        error_now;
 
-  assign width_last = active_width - 11'd1;
-  assign height_last = active_height - 11'd1;
-  assign size_bad = (active_width < 11'd64) || (active_width > 11'd1920)
-                 || (active_height < 11'd104) || (active_height > 11'd1080);
   assign x_end = (s1_x == width_last);
   assign y_end = (s1_y == height_last);
   assign pixel_bad = (s1_x >= active_width) || (s1_y >= active_height) || (s1_eol && !x_end);

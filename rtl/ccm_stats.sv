@@ -155,6 +155,19 @@ module ccm_stats (
   logic       pass_last;
   logic       grid_more;
 
+  phase_t     phase_next;
+  logic [5:0] step_next;
+  logic [5:0] column_next;
+  logic [5:0] pass_row_next;
+  logic       pass_field_next;
+  logic       pass_last_next;
+  logic       grid_more_next;
+  logic       pend_valid_next;
+  logic       flushing_next;
+  logic       gw_req_next;
+  logic       stats_bsr_req_next;
+  logic       grid_done_next;
+
   logic       pend_valid;
   logic [5:0] pend_row;
   logic       pend_field;
@@ -174,8 +187,6 @@ module ccm_stats (
   logic       old_slopes;
   logic       leave_slope;
 
-  assign first_column = (column == 6'd0);
-  assign end_column = (column == last_column);
   assign new_row = (pass_row <= last_row);
   assign old_sums = (pass_row >= 6'd1);
   assign leave_row = (pass_row >= 6'd3);
@@ -1404,6 +1415,129 @@ module ccm_stats (
 
   assign grid_finished = pass_end && pass_last && (pass_row == last_row + 6'd2);
 
+  // sequencer next state
+  always_comb begin
+    phase_next = phase;
+    step_next = step;
+    column_next = column;
+    pass_row_next = pass_row;
+    pass_field_next = pass_field;
+    pass_last_next = pass_last;
+    pend_valid_next = pend_valid;
+    flushing_next = flushing;
+    grid_more_next = grid_more;
+    gw_req_next = gw_req;
+    stats_bsr_req_next = stats_bsr_req;
+
+    grid_done_next = grid_finished & !abort_frame & !abort_flush;
+
+    if (abort_frame || abort_flush) begin
+      phase_next = IDLE;
+      step_next = '0;
+      grid_more_next = 1'b0;
+      gw_req_next = 1'b0;
+      stats_bsr_req_next = 1'b0;
+      pend_valid_next = abort_flush;
+      flushing_next = abort_flush & row_last;
+    end else begin
+      if (bsr_request)
+        stats_bsr_req_next = 1'b1;
+      else if (stats_bsr_grant)
+        stats_bsr_req_next = 1'b0;
+
+      if (grid_write)
+        gw_req_next = 1'b1;
+      else if (gw_ack)
+        gw_req_next = 1'b0;
+
+      if (start_pass) begin
+        pend_valid_next = 1'b0;
+        pass_row_next = pend_row;
+        pass_field_next = pend_field;
+        pass_last_next = pend_last;
+        column_next = '0;
+        phase_next = SETUP;
+        step_next = '0;
+      end else if (!hold) begin
+        case (phase)
+          SETUP: begin
+            if (step == 6'd3) begin
+              phase_next = BLOCKS;
+              step_next = 6'd1;
+            end else
+              step_next = step + 6'd1;
+          end
+          BLOCKS: begin
+            if (step == 6'd4 && full_block)
+              step_next = 6'd15;
+            else if (step == BLOCKS_LAST) begin
+              if (!end_column) begin
+                column_next = column + 6'd1;
+                step_next = new_row ? 6'd1 : BLOCKS_OLD_ONLY;
+              end else begin
+                column_next = '0;
+                phase_next = old_sums ? SLOPES : IDLE;
+                step_next = '0;
+              end
+            end else
+              step_next = step + 6'd1;
+          end
+          SLOPES: begin
+            if (step == SLOPES_LAST) begin
+              if (!end_column) begin
+                column_next = column + 6'd1;
+                step_next = point_valid ? 6'd0 : SLOPES_UPDATE;
+              end else begin
+                column_next = '0;
+                phase_next = old_slopes ? GRID : IDLE;
+                step_next = '0;
+              end
+            end else
+              step_next = step + 6'd1;
+          end
+          GRID: begin
+            if (step == 6'd15 && !end_column) begin
+              column_next = column + 6'd1;
+              grid_more_next = 1'b1;
+              step_next = 6'd16;
+            end else if (step == 6'd19 && grid_more) begin
+              grid_more_next = 1'b0;
+              step_next = 6'd4;
+            end else if (step == GRID_LAST) begin
+              column_next = '0;
+              phase_next = IDLE;
+              step_next = '0;
+            end else
+              step_next = step + 6'd1;
+          end
+          default: ;
+        endcase
+
+        // the flush runs the passes for the two rows below the grid
+        if (pass_end && pass_last && (pass_row <= last_row + 6'd1)) begin
+          pass_row_next = pass_row + 6'd1;
+          column_next = '0;
+          if (pass_row == last_row) begin
+            phase_next = BLOCKS;
+            step_next = BLOCKS_OLD_ONLY;
+          end else begin
+            phase_next = SLOPES;
+            step_next = SLOPES_UPDATE;
+          end
+        end
+      end
+
+      if (grid_finished)
+        flushing_next = 1'b0;
+
+      if (row_done) begin
+        pend_valid_next = 1'b1;
+        if (row_last)
+          flushing_next = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
@@ -1419,116 +1553,43 @@ module ccm_stats (
       stats_bsr_req <= 1'b0;
       grid_done <= 1'b0;
     end else begin
-      grid_done <= grid_finished & !abort_frame & !abort_flush;
-
-      if (abort_frame || abort_flush) begin
-        phase <= IDLE;
-        step <= '0;
-        grid_more <= 1'b0;
-        gw_req <= 1'b0;
-        stats_bsr_req <= 1'b0;
-        pend_valid <= abort_flush;
-        flushing <= abort_flush & row_last;
-      end else begin
-        if (bsr_request)
-          stats_bsr_req <= 1'b1;
-        else if (stats_bsr_grant)
-          stats_bsr_req <= 1'b0;
-
-        if (grid_write)
-          gw_req <= 1'b1;
-        else if (gw_ack)
-          gw_req <= 1'b0;
-
-        if (start_pass) begin
-          pend_valid <= 1'b0;
-          pass_row <= pend_row;
-          pass_field <= pend_field;
-          pass_last <= pend_last;
-          column <= '0;
-          phase <= SETUP;
-          step <= '0;
-        end else if (!hold) begin
-          case (phase)
-            SETUP: begin
-              if (step == 6'd3) begin
-                phase <= BLOCKS;
-                step <= 6'd1;
-              end else
-                step <= step + 6'd1;
-            end
-            BLOCKS: begin
-              if (step == 6'd4 && full_block)
-                step <= 6'd15;
-              else if (step == BLOCKS_LAST) begin
-                if (!end_column) begin
-                  column <= column + 6'd1;
-                  step <= new_row ? 6'd1 : BLOCKS_OLD_ONLY;
-                end else begin
-                  column <= '0;
-                  phase <= old_sums ? SLOPES : IDLE;
-                  step <= '0;
-                end
-              end else
-                step <= step + 6'd1;
-            end
-            SLOPES: begin
-              if (step == SLOPES_LAST) begin
-                if (!end_column) begin
-                  column <= column + 6'd1;
-                  step <= point_valid ? 6'd0 : SLOPES_UPDATE;
-                end else begin
-                  column <= '0;
-                  phase <= old_slopes ? GRID : IDLE;
-                  step <= '0;
-                end
-              end else
-                step <= step + 6'd1;
-            end
-            GRID: begin
-              if (step == 6'd15 && !end_column) begin
-                column <= column + 6'd1;
-                grid_more <= 1'b1;
-                step <= 6'd16;
-              end else if (step == 6'd19 && grid_more) begin
-                grid_more <= 1'b0;
-                step <= 6'd4;
-              end else if (step == GRID_LAST) begin
-                column <= '0;
-                phase <= IDLE;
-                step <= '0;
-              end else
-                step <= step + 6'd1;
-            end
-            default: ;
-          endcase
-
-          // the flush runs the passes for the two rows below the grid
-          if (pass_end && pass_last && (pass_row <= last_row + 6'd1)) begin
-            pass_row <= pass_row + 6'd1;
-            column <= '0;
-            if (pass_row == last_row) begin
-              phase <= BLOCKS;
-              step <= BLOCKS_OLD_ONLY;
-            end else begin
-              phase <= SLOPES;
-              step <= SLOPES_UPDATE;
-            end
-          end
-        end
-
-        if (grid_finished)
-          flushing <= 1'b0;
-
-        if (row_done) begin
-          pend_valid <= 1'b1;
-          if (row_last)
-            flushing <= 1'b1;
-        end
-      end
-
+      phase <= phase_next;
+      step <= step_next;
+      column <= column_next;
+      pass_row <= pass_row_next;
+      pass_field <= pass_field_next;
+      pass_last <= pass_last_next;
+      pend_valid <= pend_valid_next;
+      flushing <= flushing_next;
+      grid_more <= grid_more_next;
+      gw_req <= gw_req_next;
+      stats_bsr_req <= stats_bsr_req_next;
+      grid_done <= grid_done_next;
     end
   end
+
+  // The column flags are registered from the next column and the next frame's last column,
+  // because the column compares headed the operand select and sequencer paths.
+  logic [5:0] last_column_next;
+
+  assign last_column_next = commit_due ? shadow_width_last[10:5] : last_column;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_column <= 1'b1;
+      end_column <= 1'b0;
+    end else begin
+      first_column <= (column_next == 6'd0);
+      end_column <= (column_next == last_column_next);
+    end
+  end
+
+  // the sequencer reads the flags only in a pass
+  property column_flags_current;
+    @(posedge clk) disable iff (!rst_n)
+      phase != IDLE |-> first_column == (column == 6'd0) && end_column == (column == last_column);
+  endproperty
+  assert property (column_flags_current);
 
   logic pend_clk;
 
