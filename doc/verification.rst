@@ -57,13 +57,18 @@ changes, and the ``bist`` run drives those windows. The BIST checks follow the p
 the read-back multiplexer looks like inside. The ``bist`` run fails unless all 1,856 words and all 64
 ordered pairs were read back.
 
+The statistics sequencer keeps its first-column and last-column flags in registers, loaded from the next
+column and the next frame's last column. The property ``column_flags_current`` in ``ccm_stats`` checks in
+every cycle of a pass that both equal the compares they replace, so every bench run checks them. A copy
+of the RTL that loads the first-column flag from the current column fails all twelve runs on it.
+
 In both reset runs the bench checks that the first transfer after the release was addressed at the first
 ``hclk`` edge with the reset high. After ``rst_n`` that transfer writes ``ZONE_STEP`` and the retries write
 ``REGULARIZATION``, so a first transfer that ends with ERROR is seen to change nothing. The first pixel
 after ``rst_n`` is checked at the edge given in :doc:`interface`, with pixels arriving in every cycle.
 
-``make bench`` builds the bench with Verilator in ``build/bench`` and runs all thirteen runs in about
-28 s. ``make bench-full-hd`` writes two 1920 x 1080 frames with the model into ``build/bench/cases`` and
+``make bench`` builds the bench with Verilator in ``build/bench`` and runs all twelve runs in about
+34 s on commit c7abb38. ``make bench-full-hd`` writes two 1920 x 1080 frames with the model into ``build/bench/cases`` and
 runs them outside the sign-off bench (``runs/11``).
 
 Sign-off checks
