@@ -7,6 +7,10 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 
+# Each buffer added here drives a net named <buffer>_net. A net named after an instance breaks
+# the reading of the extraction: read_spef takes the net's node NET:N for a pin of that instance
+# and drops it (STA-1652, 571 nodes on 12 clock nets in run 28).
+
 # Clock nets over the kit's fanout limit of 8
 # Where a tree covers a small area, the tree builder places no buffer at its upper H-tree
 # levels, and the root drives every buffer of the lowest level: the hclk register tree's root
@@ -57,7 +61,7 @@ proc ccm_split_clock_nets {ports} {
       set members [lrange $points [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
       set name ccm_clock_split_[$net getId]_$group
       set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block ${name}_net]
       $branch setSigType CLOCK
       if {[$net getNonDefaultRule] ne "NULL"} {
         $branch setNonDefaultRule [$net getNonDefaultRule]
@@ -320,7 +324,7 @@ proc ccm_buffer_far_registers {far master buffer_delay} {
     }
     set name ccm_clock_reach_[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ccm_clock_reach_*]]
     set buffer [odb::dbInst_create $block $master $name]
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block ${name}_net]
     $branch setSigType CLOCK
     foreach entry $group {
       set iterm [lindex $entry 0]
@@ -412,7 +416,7 @@ foreach name $srams {
   # the clock pins are on the SRAM's bottom edge, so the buffer goes just below them
   lassign [ccm_iterm_center [$sram findITerm A_CLK]] x y
   set buffer [odb::dbInst_create $block $buffer_master ccm_sram_clk_$index]
-  set net [odb::dbNet_create $block ccm_sram_clk_$index]
+  set net [odb::dbNet_create $block ccm_sram_clk_${index}_net]
   $net setSigType CLOCK
   $buffer setLocation [ccm_dbu $x] [ccm_dbu [expr {$y - 6.0}]]
   $buffer setPlacementStatus PLACED
