@@ -36,6 +36,18 @@ proc ccm_skew_slacks {registers} {
   return [list $setup $launch $hold]
 }
 
+# the pins whose slew is over the limit at the worse loaded corner, as {name ps}
+proc ccm_skew_slew_over {pins limit} {
+  set over {}
+  foreach pin $pins {
+    set slew [expr {1000.0 * max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $limit} {
+      lappend over [list [get_full_name $pin] $slew]
+    }
+  }
+  return $over
+}
+
 estimate_parasitics -placement
 ccm_eco_extract $::env(RESULTS_DIR)/5_2_route.odb 5_2_skew_before
 lassign [ccm_eco_figures "skew, before"] setup_before hold_before slew_before capacitance_before fanout_before
@@ -86,6 +98,18 @@ puts "skew: [dict size $groups] clock nets with registers to delay"
 set delays {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set target 0.05
 set moved 0
+set watched {}
+
+# Sign-off limits clock pin slew to 150 ps at typical, and this session loads only slow and
+# fast, so the moved clock pins and the delay cells' inputs are held to 150 ps at the worse of
+# the two, which is slow: stricter than sign-off. A group over it on the estimate keeps its
+# clock, and the step is dropped if a pin is over it on the extraction of its routes. In run
+# 28's trial u_bist_north.rdata[16], alone behind a sg13g2_dlygate4sd1_1, had 248 ps at typical.
+set slew_limit 150.0
+if {[info exists ::env(CCM_SKEW_CLOCK_SLEW_PS)]} {
+  set slew_limit [expr {double($::env(CCM_SKEW_CLOCK_SLEW_PS))}]
+}
+
 dict for {leaf registers} $groups {
   set pins [lmap cell $registers {ccm_skew_pin $cell CLK}]
   set xs [lmap cell $registers {lindex [[sta::sta_to_db_inst $cell] getLocation] 0}]
@@ -137,6 +161,15 @@ dict for {leaf registers} $groups {
       puts [format "skew: inside the margin, %s leaves %.3f ns on the worse side" $best $best_slack]
     }
   }
+  set checked [concat $pins [ccm_skew_pin [get_cells [$inst getName]] A]]
+  if {$fits} {
+    foreach entry [ccm_skew_slew_over $checked $slew_limit] {
+      lassign $entry pin_name pin_slew
+      puts [format "skew: %s at %.1f ps of slew behind %s on the estimate, over %.0f ps" \
+        $pin_name $pin_slew [[$inst getMaster] getName] $slew_limit]
+      set fits 0
+    }
+  }
   set names [join [lmap cell $registers {get_full_name $cell}]]
   if {!$fits} {
     foreach iterm [$net getITerms] {
@@ -151,6 +184,7 @@ dict for {leaf registers} $groups {
     continue
   }
   incr moved [llength $registers]
+  lappend watched {*}$checked
   puts [format "skew: %s on %s behind %s, setup %.3f -> %.3f, launched %.3f -> %.3f (slow), hold %.3f -> %.3f (fast)" \
     $names $leaf [[$inst getMaster] getName] $setup $setup_after $launch $launch_after $hold $hold_after]
 }
@@ -194,13 +228,24 @@ if {$moved == 0 && $buffers == 0} {
   orfs_write_db $::env(RESULTS_DIR)/5_2_skew.odb
 
   # Kept when the extraction of its routes has fewer slew, capacitance and fanout violations, or
-  # as many and better setup, and hold no worse, by the ECO's order of rounds. In run 28 the step
-  # put 14 buffers on the pins that the ECO had left, lost 0.011 ns of setup, and was dropped.
+  # as many and better setup, and hold no worse, by the ECO's order of rounds, and no moved clock
+  # pin or delay cell input is over the slew limit. In run 28 the step put 14 buffers on the pins
+  # that the ECO had left, lost 0.011 ns of setup, and was dropped.
   ccm_eco_extract $::env(RESULTS_DIR)/5_2_skew.odb 5_2_skew_after
   lassign [ccm_eco_figures "skew, after"] setup hold slew capacitance fanout
   set electrical [expr {$slew + $capacitance + $fanout}]
   set electrical_before [expr {$slew_before + $capacitance_before + $fanout_before}]
-  if {$hold >= min(0.0, $hold_before) - 0.001
+  set over [ccm_skew_slew_over $watched $slew_limit]
+  foreach entry $over {
+    lassign $entry pin_name pin_slew
+    puts [format "skew: %s at %.1f ps of slew on the extraction, over %.0f ps" $pin_name $pin_slew $slew_limit]
+  }
+  puts [format "skew: %d moved clock pins and delay cell inputs checked, %d over %.0f ps" \
+    [llength $watched] [llength $over] $slew_limit]
+  if {[llength $over]} {
+    puts "skew: clock slew over the limit, the ECO's database stays"
+    file delete $::env(RESULTS_DIR)/5_2_skew.odb
+  } elseif {$hold >= min(0.0, $hold_before) - 0.001
       && ($electrical < $electrical_before
           || ($electrical == $electrical_before && $setup > $setup_before + 0.001))} {
     puts "skew: the step's database is kept"
