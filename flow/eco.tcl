@@ -23,9 +23,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_detail.odb 5_1_grt.sdc
 source $::env(CCM_FLOW_DIR)/plan.tcl
-# Instances named after nets (the SRAM clock buffers and clock splits) are renamed first, as
-# in the finish stage: the extraction names a net's nodes NET:N, and with an instance of the
-# same name read_spef takes them for its pins (938 STA-1652 warnings on trial 21's clock nets).
+# Instances named after nets are renamed first, as in the finish stage: the extraction names a
+# net's nodes NET:N, and with an instance of the same name read_spef takes them for its pins
+# (938 STA-1652 warnings on trial 21's clock nets, before the clock-tree step named its nets).
 source $::env(CCM_FLOW_DIR)/final_names.tcl
 
 # port delays follow the built tree, as in the clock-tree and global-route steps

@@ -1,6 +1,6 @@
 # Verilog keeps instances and nets in one namespace, so an instance that bears a net's name
-# (the SRAM clock buffers are named after the nets they drive) is renamed before the final
-# database and netlists are written
+# is renamed before the final database and netlists are written. The clock-tree step names its
+# buffers' nets apart from the buffers, so this guards only against names that the tools give.
 set block [ord::get_db_block]
 set renamed 0
 foreach inst [$block getInsts] {
