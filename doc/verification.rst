@@ -57,10 +57,12 @@ changes, and the ``bist`` run drives those windows. The BIST checks follow the p
 the read-back multiplexer looks like inside. The ``bist`` run fails unless all 1,856 words and all 64
 ordered pairs were read back.
 
-The statistics sequencer keeps its first-column and last-column flags in registers, loaded from the next
-column and the next frame's last column. The property ``column_flags_current`` in ``ccm_stats`` checks in
-every cycle of a pass that both equal the compares they replace, so every bench run checks them. A copy
-of the RTL that loads the first-column flag from the current column fails all twelve runs on it.
+The statistics sequencer keeps its column and pass-row flags in registers, loaded from the next column and
+pass row and the next frame's grid. The properties ``column_flags_current`` and ``row_flags_current`` in
+``ccm_stats`` check in every cycle of a pass that each flag equals the compare it replaces, so every bench
+run checks them. A copy of the RTL that loads the first-column flag from the current column fails all
+twelve runs on the first property, and one that loads ``old_sums`` from the current pass row fails all
+twelve on the second.
 
 In both reset runs the bench checks that the first transfer after the release was addressed at the first
 ``hclk`` edge with the reset high. After ``rst_n`` that transfer writes ``ZONE_STEP`` and the retries write

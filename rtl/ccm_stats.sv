@@ -186,20 +186,15 @@ module ccm_stats (
   logic       point_valid;
   logic       old_slopes;
   logic       leave_slope;
-
-  assign new_row = (pass_row <= last_row);
-  assign old_sums = (pass_row >= 6'd1);
-  assign leave_row = (pass_row >= 6'd3);
-  assign point_valid = (pass_row <= last_row + 6'd1);
-  assign old_slopes = (pass_row >= 6'd2);
-  assign leave_slope = (pass_row >= 6'd4);
+  logic       last_block_row;
+  logic       flush_row;
 
   logic [5:0] block_width;
   logic [5:0] block_height;
   logic       full_block;
 
   assign block_width = end_column ? part_width : 6'd32;
-  assign block_height = (pass_row == last_row) ? part_height : 6'd32;
+  assign block_height = last_block_row ? part_height : 6'd32;
   assign full_block = block_width[5] & block_height[5];
 
   // window count and its reciprocal for the current point
@@ -1413,7 +1408,7 @@ module ccm_stats (
     end
   end
 
-  assign grid_finished = pass_end && pass_last && (pass_row == last_row + 6'd2);
+  assign grid_finished = pass_end && pass_last && flush_row;
 
   // sequencer next state
   always_comb begin
@@ -1514,10 +1509,10 @@ module ccm_stats (
         endcase
 
         // the flush runs the passes for the two rows below the grid
-        if (pass_end && pass_last && (pass_row <= last_row + 6'd1)) begin
+        if (pass_end && pass_last && point_valid) begin
           pass_row_next = pass_row + 6'd1;
           column_next = '0;
-          if (pass_row == last_row) begin
+          if (last_block_row) begin
             phase_next = BLOCKS;
             step_next = BLOCKS_OLD_ONLY;
           end else begin
@@ -1568,19 +1563,37 @@ module ccm_stats (
     end
   end
 
-  // The column flags are registered from the next column and the next frame's last column,
-  // because the column compares headed the operand select and sequencer paths.
+  // The column and row flags are registered from the next column and pass row and the next
+  // frame's grid, because their compares headed the operand select and sequencer paths.
   logic [5:0] last_column_next;
+  logic [5:0] last_row_next;
 
   assign last_column_next = commit_due ? shadow_width_last[10:5] : last_column;
+  assign last_row_next = commit_due ? shadow_height_last[10:5] : last_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_column <= 1'b1;
       end_column <= 1'b0;
+      new_row <= 1'b1;
+      old_sums <= 1'b0;
+      leave_row <= 1'b0;
+      point_valid <= 1'b1;
+      old_slopes <= 1'b0;
+      leave_slope <= 1'b0;
+      last_block_row <= 1'b0;
+      flush_row <= 1'b0;
     end else begin
       first_column <= (column_next == 6'd0);
       end_column <= (column_next == last_column_next);
+      new_row <= (pass_row_next <= last_row_next);
+      old_sums <= (pass_row_next >= 6'd1);
+      leave_row <= (pass_row_next >= 6'd3);
+      point_valid <= (pass_row_next <= last_row_next + 6'd1);
+      old_slopes <= (pass_row_next >= 6'd2);
+      leave_slope <= (pass_row_next >= 6'd4);
+      last_block_row <= (pass_row_next == last_row_next);
+      flush_row <= (pass_row_next == last_row_next + 6'd2);
     end
   end
 
@@ -1590,6 +1603,15 @@ module ccm_stats (
       phase != IDLE |-> first_column == (column == 6'd0) && end_column == (column == last_column);
   endproperty
   assert property (column_flags_current);
+
+  property row_flags_current;
+    @(posedge clk) disable iff (!rst_n)
+      phase != IDLE |-> new_row == (pass_row <= last_row) && old_sums == (pass_row >= 6'd1)
+        && leave_row == (pass_row >= 6'd3) && point_valid == (pass_row <= last_row + 6'd1)
+        && old_slopes == (pass_row >= 6'd2) && leave_slope == (pass_row >= 6'd4)
+        && last_block_row == (pass_row == last_row) && flush_row == (pass_row == last_row + 6'd2);
+  endproperty
+  assert property (row_flags_current);
 
   logic pend_clk;
 
