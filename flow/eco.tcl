@@ -86,6 +86,21 @@ set kept_rounds 32
 # make rule then went on with round 3's database, as it does for any failed ECO, and failed
 # make signoff at its end although nothing of round 4 had been kept. The error is printed, and
 # the run's record names it. An error in round 1, or in the routes, still fails the stage.
+# Buffer chains of four or more are taken out after the timing repair, and the electrical repair
+# runs again on the nets they leave. remove_buffers with no name strips every buffer, the clock
+# tree's too, so it is called only with names.
+proc ccm_eco_remove_chains {round} {
+  set chains [ccm_eco_buffer_chains 4]
+  if {![llength $chains]} {
+    puts "eco round $round: no buffer chain of 4 or more"
+    return
+  }
+  set names [concat {*}$chains]
+  puts "eco round $round: [llength $chains] buffer chains of [join [lmap chain $chains {llength $chain}] {, }] cells taken out"
+  remove_buffers {*}$names
+  repair_design_helper
+}
+
 proc ccm_eco_round {round arguments kept_rounds} {
   set block [ord::get_db_block]
   lassign [ccm_eco_snapshot] cells_before nets_before
@@ -104,6 +119,7 @@ proc ccm_eco_round {round arguments kept_rounds} {
     set ::env(SETUP_SLACK_MARGIN) 0.0
     set ::env(HOLD_SLACK_MARGIN) 0.05
     repair_timing_helper
+    ccm_eco_remove_chains $round
   }
   if {$round == 1} {
     eval $repairs

@@ -260,3 +260,44 @@ proc ccm_eco_electrical {round} {
   puts "eco round $round: $count buffers for the slew, capacitance and fanout violations left"
   return $count
 }
+
+# Chains of single-load buffers that the timing repair strings on a path (rebuffer*), of at
+# least the given length. In run 29 the ECO's round 1 left chains of 38 and 37 sg13g2_buf_1 in
+# the statistics multiplier's paths to u_stats.u_mac.partial, and setup went from -0.836 to
+# -1.905 ns on extraction, although the repair ended at -0.131 ns on its estimate.
+proc ccm_eco_buffer_chains {length} {
+  set next {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]] || ![[$inst getMaster] isCoreAutoPlaceable]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      dict set next [$inst getName] [[lindex $loads 0] getName]
+    }
+  }
+  set fed [dict values $next]
+  set chains {}
+  dict for {head successor} $next {
+    if {$head in $fed} {
+      continue
+    }
+    set chain [list $head]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= $length} {
+      lappend chains $chain
+    }
+  }
+  return $chains
+}
