@@ -188,6 +188,26 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
     first, trial
 28a ECO rounds by violations   run 28   sign-off STA   -0.344   -1.35     0.021    \-       \-    \-
     first, trial
+29  registered column flags    7c0b6e1  placement      -2.79    -295      \-       \-       \-    \-
+    and size checks, stopped
+29  registered column flags    7c0b6e1  clock tree     +0.051   0.000     0.050    \-       \-    \-
+    and size checks, stopped
+29  registered column flags    7c0b6e1  global route   -0.86    -10.9     \-       0 / 0    \-    \-
+    and size checks, stopped
+29  registered column flags    7c0b6e1  detailed route -0.836   \-        0.027    \-       0     \-
+    and size checks, stopped
+29  registered column flags    7c0b6e1  ECO round 1    -1.905   \-        0.051    \-       8     \-
+    and size checks, stopped
+29a registered pass-row        ef63d6f  placement      -2.16    -145      \-       \-       \-    \-
+    flags, trial
+29a registered pass-row        ef63d6f  clock tree     +0.051   0.000     0.050    \-       \-    \-
+    flags, trial
+29a registered pass-row        ef63d6f  global route   -0.76    -36.7     \-       0 / 0    \-    \-
+    flags, trial
+29b ECO without buffer         run 29   ECO round 1    -1.377   \-        0.050    \-       0     \-
+    chains, trial
+29b ECO without buffer         run 29   sign-off STA   -1.377   -19.02    0.050    \-       \-    \-
+    chains, trial
 === ========================== ======== ============== ======== ========= ======== ======== ===== ===========
 
 Records:
@@ -217,4 +237,5 @@ Records:
 - :doc:`26-skew-step-full-run` (run 26 and the trials 26a to 26c)
 - :doc:`27-block-grid-full-run` (run 27 and the trial 27a)
 - :doc:`28-clock-reach-full-run` (run 28 and the trial 28a)
+- :doc:`29-registered-flags` (run 29 and the trials 29a and 29b)
 - :doc:`release-1.0`

@@ -53,6 +53,23 @@ capacitance and fanout violations first (commits 4fd3358 and 9734d44). Trial 28a
 28's routed database: no electrical pin and setup -0.344 ns on 8 endpoints at sign-off, but OpenROAD crashed
 in its fourth ECO round and its skew step left one clock pin at 248 ps (runs/28). No full run has them yet.
 
+Run 29 ([runs/29](runs/29-registered-flags.rst)) ran `make signoff` from a clean checkout of commit 7c0b6e1,
+which registers the statistics sequencer's column flags and the luma unit's size checks, the heads of run
+28's failing paths. Global route ended at -0.86 ns (run 28: -2.85 ns), and the detailed-routed database
+read -0.836 ns on extraction. The ECO then made setup worse: its timing repair strung chains of 38 and 37
+`sg13g2_buf_1` on the statistics multiplier's paths, round 1 read -1.905 ns, and round 2 stopped on a router
+error (GRT-0703). The run was stopped in the skew step and has no sign-off figures. Commit 454297c takes
+such chains out after the ECO's timing repair. Trial 29b ran that ECO on run 29's detailed-routed
+database: the chains were taken out, but round 1 still read -1.377 ns and round 2 stopped on the same
+error. Sign-off's slack, electrical and clock checks on that database gave setup -1.377 ns on 27
+endpoints, all inside the statistics multiplier (`u_stats.u_mac.b_op` to `partial`, whose launch through
+the gated operand clock comes 0.54 ns after its capture), two capacitance pins 1 and 3 fF over, and 14
+clock pins over 150 ps (400.54 ps on `u_luma.u_bsr.rdata[1]`, 612 um from its gated branch's buffer in run
+29's clock tree). Commit ef63d6f registers the sequencer's pass-row flags as well; trial 29a took it to
+global route (-0.76 ns, the multiplier path first). Since run 28 the clock tree's own buffers drive nets
+with names of their own, so the project's extraction reads back whole (82d8780), and the skew step holds
+the clock pins it moves to 150 ps at slow (9eaf8bb). No full run has these commits yet.
+
 ## Release 1.0
 
 | Item | Value |
@@ -172,8 +189,14 @@ Open, each in [signoff/pending](signoff/pending) with its figure (run 28, releas
   select: `u_stats.u_mac.a_op[15]` from the block column register through the column compares, the
   select decode and the operand multiplexer, whose inputs come from SRAM read registers in both towers
   and the north row, and the sequencer's `step` and `phase` registers. The ECO's rounds, the skew step
-  and the registered block grid have not closed it (run 27: -0.0007 ns, run 26: -0.090 ns). The next
-  change is in the RTL: decode the operand selects from the sequencer's next state and register them.
+  and the registered block grid have not closed it (run 27: -0.0007 ns, run 26: -0.090 ns). Registering
+  the column flags and the size checks (run 29) and the pass-row flags (trial 29a) took global route
+  from -2.85 to -0.86 and -0.76 ns, and moved the worst paths into the statistics multiplier. There the
+  ECO's repair reads -0.131 ns on its estimate and -1.377 ns on extraction (trial 29b), a difference not
+  yet explained, and the operand registers' gated clock arrives 0.5 ns after the product registers'.
+- Weakness found in trial 29b: the clock tree step's 400 um reach limit applies only to registers of the
+  free tree whose wire goes round a macro, so a gated branch's buffer 612 um from a register (run 29's
+  `u_luma.u_bsr` capture clock) is not caught, and sign-off's clock pin slew check fails on it.
 - Capacitance on one ECO buffer, 338.4 fF against 300 at slow, kept because the ECO ranked its rounds by
   setup first; the rounds are now ranked by slew, capacitance and fanout violations first.
 - `make rc-correlation`: every layer's unit R and C within 0.9% of extraction, 2 of the 100 worst paths
@@ -187,6 +210,8 @@ Open, each in [signoff/pending](signoff/pending) with its figure (run 28, releas
   also the repair margins, and a trial that raised the clock tree's to 1.0 ns made global route worse.
 - Two mutant survivors that no port shows within the specification: a fetch word dropped only after a line
   shorter than 8 pixels, whose pixels the specification leaves unspecified, and a pixel counter step before
-  the first start of frame, whose pixels use the default position either way.
+  the first start of frame, whose pixels use the default position either way. From ef63d6f on a third:
+  `u_stats.last_block_row` without its reset, a flag loaded in every clock, the reset included, and read
+  only in a pass, which begins one clock after the reset at the earliest.
 - `rst_n` sets the `hclk` side's view of the core reset directly; `crossings` takes that crossing on its
   written reason and does not verify it.
