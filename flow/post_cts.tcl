@@ -402,6 +402,84 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
 }
 
+# far registers behind clock gates
+# The reach limit above covers the free tree only. Behind a gate the tree builder can also
+# leave a register far from its buffer: in run 29 clkbuf_4_4__f_u_luma.u_bsr.capture_clk stood
+# 612 um east of u_luma.u_bsr.rdata[1], whose clock pin had 400.54 ps of slew at typical at
+# sign-off (trial 29b). Registers beyond ::ccm_register_reach from their driver on a gated net
+# are grouped as above and each group gets an sg13g2_buf_8 at its centre on that same net, so
+# that they stay behind their gate, one buffer later than their neighbours.
+proc ccm_buffer_far_gated_registers {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set nets {}
+  foreach gate [$block getInsts] {
+    if {[ccm_is_clock_gate $gate]} {
+      lappend nets {*}[ccm_downstream_nets $gate]
+    }
+  }
+  set moved 0
+  foreach net [lsort -unique $nets] {
+    set driver [ccm_net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [ccm_iterm_center $driver] driver_x driver_y
+    set groups {}
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isOutputSignal] || [ccm_is_buffer $load] || [ccm_is_clock_gate $load] || [[$load getMaster] isBlock]} {
+        continue
+      }
+      lassign [ccm_iterm_center $iterm] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y) + [ccm_detour $driver_x $driver_y $x $y]}]
+      if {$distance <= $::ccm_register_reach} {
+        continue
+      }
+      set placed 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i 0] first first_x first_y
+        if {[llength [lindex $groups $i]] < 8 && abs($first_x - $x) + abs($first_y - $y) <= $::ccm_register_group} {
+          lset groups $i [concat [lindex $groups $i] [list [list $iterm $x $y $distance]]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list [list $iterm $x $y $distance]]
+      }
+    }
+    foreach group $groups {
+      set count [llength $group]
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / $count}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / $count}]
+      set name ccm_clock_reach_[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ccm_clock_reach_*]]
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block ${name}_net]
+      $branch setSigType CLOCK
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $branch setNonDefaultRule [$net getNonDefaultRule]
+      }
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $branch
+        puts [format "clock tree: %s/%s is %.0f um from its driver on %s" \
+          [[$iterm getInst] getName] [[$iterm getMTerm] getName] [lindex $entry 3] [$net getName]]
+        incr moved
+      }
+      $buffer setLocation [ccm_dbu $x] [ccm_dbu $y]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm X] connect $branch
+      [$buffer findITerm A] connect $net
+      puts [format "clock tree: %d registers behind %s at (%.0f, %.0f) on %s" $count $name $x $y [$net getName]]
+    }
+  }
+  return $moved
+}
+puts "clock tree: [ccm_buffer_far_gated_registers] registers behind gates buffered beyond the reach limit"
+estimate_parasitics -placement
+
 # sram clock taps
 # Each SRAM gets a buffer beside its clock pins, fed from the free tree net that puts the
 # pins CCM_SRAM_CLOCK_LEAD_NS ahead of the registers that drive and capture the SRAM.
