@@ -108,8 +108,13 @@ round a strip that no layer crosses upright, so a tap whose wire must go round a
 1 ps for each um of the detour, and a gate fed that way is moved. In run 20 two such wires round the west
 tower took 1.30 and 0.92 ns at slow (``runs/20``). A register is never hung more than 400 um from its
 net's driver; beyond that it gets a buffer of its own next to it (``ccm_register_reach``, from run 27's
-clock slew of 182 ps at typical on registers 560 to 670 um from their driver). A new block keeps the
-limit, and sets it anew only from its own kit's clock slew at that distance.
+clock slew of 182 ps at typical on registers 560 to 670 um from their driver). Behind a clock gate, a
+register beyond that reach gets a buffer of its group on the same gated net, so that it stays behind its
+gate (in run 29 a gated leaf buffer stood 612 um from ``u_luma.u_bsr.rdata[1]``, which had 400.54 ps at
+typical in trial 29b). A new block keeps the limit, and sets it anew only from its own kit's clock slew
+at that distance. Every buffer that the script adds drives a net named after it with ``_net`` appended,
+because a net that bears an instance's name loses its nodes when the extraction is read back
+(``STA-1652``).
 
 After detailed routing, the ECO stage (``flow/eco.tcl``) repairs slack, slew and capacitance on
 parasitics extracted from the routed wires, locks every unchanged cell while the new and resized cells
@@ -118,7 +123,10 @@ beside the kept wires, with up to four antenna rounds. Nets that the router's la
 are taken out and routed again, at most twice. After ``repair_design``, a step of its own buffers what
 the resizer leaves on extracted nets: a buffer beside each SRAM input with too slow a slew, a strong one
 beside each driver over its capacitance or slew limit, and one for each group of 8 loads of a net over
-the fanout limit. Rounds follow, each on the extraction of the last one's routes, up to four or until one
+the fanout limit. After the timing repair, chains of four or more single-load ``rebuffer`` cells are
+taken out and the electrical repair runs again: in run 29 the repair strung chains of 38 and 37
+``sg13g2_buf_1`` on the multiplier's paths, and round 1 read -1.905 ns on extraction against -0.131 ns on
+its own estimate. Rounds follow, each on the extraction of the last one's routes, up to four or until one
 gains nothing, and the best round's database is kept. The best round is the one with the fewest slew,
 capacitance and fanout violations, and among those the least setup and hold miss, because a pin beyond
 its slew or capacitance limit is timed outside its Liberty tables. Up to run 28 the order was the other
@@ -151,7 +159,10 @@ mean arrival. The step first buffers the slew, capacitance and fanout violations
 round left, as the ECO's rounds do. Hold is then repaired to just under its worst slack before the step, so
 that only the paths into the delayed registers are repaired, and the changed nets are routed beside the
 kept wires. The result is kept when its extraction has fewer slew, capacitance and fanout violations than
-the ECO's, or as many and better setup, with hold no worse. On a
+the ECO's, or as many and better setup, with hold no worse, and when no clock pin that it moved and no
+delay cell input is over 150 ps at slow (``CCM_SKEW_CLOCK_SLEW_PS``). Sign-off reads that limit at typical,
+but the step loads only slow and fast, so it holds the stricter corner. A group over the limit on the
+estimate keeps its clock. In trial 28a one register alone behind a delay cell had 248 ps at typical. On a
 copy of run 25's database the step put ten registers of ``u_stats.u_mac.partial`` behind five delay
 cells and added hold cells on their scan inputs. At sign-off setup went from -0.314 to -0.090 ns at
 slow, hold from 0.032 to 0.029 ns at fast, and the electrical misses from two pins to one (``runs/25``).

@@ -135,6 +135,18 @@ The clock slew failure comes from run 29's clock tree, not from the ECO: in ``4_
 only to the free tree (the registers that no clock gate feeds) and only where a macro stands between the
 driver and the register, so this gated branch was not looked at.
 
+Commit 097d210 buffers registers behind a clock gate that stand beyond the reach from their driver, in
+groups on the same gated net. The clock-tree stage of that commit was rerun on run 29's placement (the
+stage alone, 8 threads). Every line of its log that run 29 had came out the same, and the new step added
+five ``sg13g2_buf_8`` for 15 registers 463 to 619 um from their drivers::
+
+    clock tree: u_luma.u_bsr.rdata\[1\]$_DFF_PN0_/CLK is 619 um from its driver on clknet_4_4__leaf_u_luma.u_bsr.capture_clk
+    clock tree: 4 registers behind ccm_clock_reach_2 at (223, 428) on clknet_4_4__leaf_u_luma.u_bsr.capture_clk
+    clock tree: 15 registers behind gates buffered beyond the reach limit
+
+The stage ended at +0.051 ns setup and 0.050 ns hold, as run 29's did. On the placement estimate the
+clock slew at ``u_luma.u_bsr.rdata[1]`` went from 135.0 to 42.9 ps at slow. This database was not routed.
+
 What was not run
 ----------------
 

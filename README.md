@@ -194,9 +194,9 @@ Open, each in [signoff/pending](signoff/pending) with its figure (run 28, releas
   from -2.85 to -0.86 and -0.76 ns, and moved the worst paths into the statistics multiplier. There the
   ECO's repair reads -0.131 ns on its estimate and -1.377 ns on extraction (trial 29b), a difference not
   yet explained, and the operand registers' gated clock arrives 0.5 ns after the product registers'.
-- Weakness found in trial 29b: the clock tree step's 400 um reach limit applies only to registers of the
-  free tree whose wire goes round a macro, so a gated branch's buffer 612 um from a register (run 29's
-  `u_luma.u_bsr` capture clock) is not caught, and sign-off's clock pin slew check fails on it.
+- Clock pin slew in trial 29b: 14 pins over 150 ps (400.54 ps at most) behind gated branch buffers up to
+  619 um away, which the clock tree step's reach limit did not cover. Commit 097d210 buffers such
+  registers; its clock-tree stage on run 29's placement buffered 15, but no route or sign-off has it yet.
 - Capacitance on one ECO buffer, 338.4 fF against 300 at slow, kept because the ECO ranked its rounds by
   setup first; the rounds are now ranked by slew, capacitance and fanout violations first.
 - `make rc-correlation`: every layer's unit R and C within 0.9% of extraction, 2 of the 100 worst paths
