@@ -63,10 +63,10 @@ such chains out after the ECO's timing repair. Trial 29b ran that ECO on run 29'
 database: the chains were taken out, but round 1 still read -1.377 ns and round 2 stopped on the same
 error. Sign-off's slack, electrical and clock checks on that database gave setup -1.377 ns on 27
 endpoints, all inside the statistics multiplier (`u_stats.u_mac.b_op` to `partial`, whose launch through
-the gated operand clock comes 0.54 ns after its capture), two capacitance pins 1 and 3 fF over, and 14
+the gated operand clock comes 0.54 ns after its capture), two capacitance pins 1.1 and 3.3 fF over, and 14
 clock pins over 150 ps (400.54 ps on `u_luma.u_bsr.rdata[1]`, 612 um from its gated branch's buffer in run
 29's clock tree). Commit ef63d6f registers the sequencer's pass-row flags as well; trial 29a took it to
-global route (-0.76 ns, the multiplier path first). Since run 28 the clock tree's own buffers drive nets
+global route (-0.76 ns, the multiplier path first). In commits after run 29's, the clock tree's own buffers drive nets
 with names of their own, so the project's extraction reads back whole (82d8780), and the skew step holds
 the clock pins it moves to 150 ps at slow (9eaf8bb). No full run has these commits yet.
 
