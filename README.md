@@ -20,55 +20,20 @@ with the courtyard between them. The placed layout is in [doc/ccm_placed.png](do
 **The block is not signed off.** Release 1.0 is commit b1d0592
 ([runs/release-1.0](runs/release-1.0.rst)). Its release run is run 26
 ([runs/26](runs/26-skew-step-full-run.rst)): `make signoff` run as one command from a clean checkout of
-b1d0592 with 8 threads. `signoff` ended OPEN: 26 groups pass, and two stay open on their pending rows.
-Setup misses by 0.090 ns at slow in `func` on 2 endpoints, `u_stats.u_mac.a_op[6]` from
-`u_stats.frame_width[0]` and one fetch register. One SRAM output, `u_stats.u_wc.u_macro/A_DOUT[52]`,
-drives 64.94 fF against its 64 fF limit. Hold is met at every corner in both modes (0.029 ns at fast).
-The clock checks, antennas, routing, the kit's DRC deck (sign-off does not check metal density), LVS,
-grid, IR, equivalence, bench, coverage and mutants pass. Of the project's post-route scripts, `make
-routed-timing`, `make clock-report`, `make clock-ndr` and `make handoff` pass. `make rc-correlation` (3 of
-the 100 worst paths beyond 10%) and `make stage-margins` fail. The targets table, `runs/index.rst` (rows
-26) and `runs/signoff.csv` come from run 26.
+b1d0592 with 8 threads. `signoff` ended OPEN on setup at slow in `func` (-0.090 ns on 2 endpoints) and
+on the capacitance of one SRAM output (`u_stats.u_wc.u_macro/A_DOUT[52]`, 64.94 fF against 64).
 
-After the release, run 27 ([runs/27](runs/27-block-grid-full-run.rst)) ran `make signoff` from a clean
-checkout of commit ad25c34, with the ECO reading the list of the worst pins, the skew step's fallback
-cell and the registered block grid. Setup came to -0.0007 ns on 1 endpoint (`u_stats.u_mac.partial[34]`),
-no slew, capacitance or fanout pin was beyond its limit, hold was met (0.051 ns) and `make rc-correlation`
-passed, but `signoff` ended FAIL: three register clock pins in channel W had 180 to 182 ps of clock slew at
-typical against 150 ps, because the clock tree step had hung them on a net whose driver stood 560 to 670
-um away.
-
-Run 28 ([runs/28](runs/28-clock-reach-full-run.rst)) ran `make signoff` from a clean checkout of commit
-0729878, which limits that reach, ends the ECO's rounds with the best one when the resizer stops on an
-error, and fixes `make routed-timing` (it had read input port hold without the clock tree, -1.818 ns in
-run 26 and -2.015 ns in run 27 where sign-off read +0.029 and +0.051 ns). `signoff` ended OPEN, as for
-the release: 26 groups pass, the clock checks among them (140.61 ps at most), and slack and electrical stay
-open. Setup misses by 0.292 ns on 21 endpoints, all in the statistics unit's sequencer and its operand
-select (`u_stats.u_mac.a_op[15]` from the block column register), because this time the ECO's first round
-was its best. One ECO buffer drives 338.4 fF against 300, because the ECO ranked its rounds by setup
-before electrical violations. `make routed-timing` now agrees with sign-off. `make rc-correlation` (2
-paths beyond 10%, largest 10.30%), `make clock-ndr` (the rule taken off one clock net in each of two
-antenna repairs) and `make stage-margins` fail. Since run 28 the ECO ranks its rounds by slew,
-capacitance and fanout violations first (commits 4fd3358 and 9734d44). Trial 28a ran the first of those on run
-28's routed database: no electrical pin and setup -0.344 ns on 8 endpoints at sign-off, but OpenROAD crashed
-in its fourth ECO round and its skew step left one clock pin at 248 ps (runs/28). No full run has them yet.
-
-Run 29 ([runs/29](runs/29-registered-flags.rst)) ran `make signoff` from a clean checkout of commit 7c0b6e1,
-which registers the statistics sequencer's column flags and the luma unit's size checks, the heads of run
-28's failing paths. Global route ended at -0.86 ns (run 28: -2.85 ns), and the detailed-routed database
-read -0.836 ns on extraction. The ECO then made setup worse: its timing repair strung chains of 38 and 37
-`sg13g2_buf_1` on the statistics multiplier's paths, round 1 read -1.905 ns, and round 2 stopped on a router
-error (GRT-0703). The run was stopped in the skew step and has no sign-off figures. Commit 454297c takes
-such chains out after the ECO's timing repair. Trial 29b ran that ECO on run 29's detailed-routed
-database: the chains were taken out, but round 1 still read -1.377 ns and round 2 stopped on the same
-error. Sign-off's slack, electrical and clock checks on that database gave setup -1.377 ns on 27
-endpoints, all inside the statistics multiplier (`u_stats.u_mac.b_op` to `partial`, whose launch through
-the gated operand clock comes 0.54 ns after its capture), two capacitance pins 1.1 and 3.3 fF over, and 14
-clock pins over 150 ps (400.54 ps on `u_luma.u_bsr.rdata[1]`, 612 um from its gated branch's buffer in run
-29's clock tree). Commit ef63d6f registers the sequencer's pass-row flags as well; trial 29a took it to
-global route (-0.76 ns, the multiplier path first). In commits after run 29's, the clock tree's own buffers drive nets
-with names of their own, so the project's extraction reads back whole (82d8780), and the skew step holds
-the clock pins it moves to 150 ps at slow (9eaf8bb). No full run has these commits yet.
+The last full sign-off is run 28 ([runs/28](runs/28-clock-reach-full-run.rst)), `make signoff` from a
+clean checkout of commit 0729878. `signoff` ended OPEN on setup at slow in `func` (-0.292 ns on 21
+endpoints of the statistics sequencer's operand select) and on the capacitance of one ECO buffer
+(`fanout20869/X`, 338.4 fF against 300 at slow and 304.0 fF at typical). Its record gives hold as met at
+every corner in both modes (0.048 ns at fast), slew and fanout as met, and the clock checks as passed.
+[signoff/pending](signoff/pending) names these three items alone (`setup/func/slow_1p08V_125C`,
+`capacitance/func/slow_1p08V_125C` and `capacitance/func/typ_1p20V_25C`), so a miss in any other item of
+the slack, electrical and clock checks fails sign-off. The commits after 0729878 (registered sequencer
+flags, the ECO's removal of buffer chains, the clock tree's reach buffers behind clock gates and the skew
+step's clock slew limit) have no full sign-off run yet; run 29 and its trials are in
+[runs/29](runs/29-registered-flags.rst).
 
 ## Release 1.0
 
@@ -76,7 +41,7 @@ the clock pins it moves to 150 ps at slow (9eaf8bb). No full run has these commi
 |---|---|
 | Commit | b1d0592 |
 | Release run | run 26: `make -k signoff NUM_CORES=8` from a clean checkout, 2026-12-25, 01:55 to 06:27 UTC |
-| Sign-off | `SIGNOFF OPEN ccm (not signed off)`: 26 groups pass; slack and electrical open on their pending rows |
+| Sign-off | `SIGNOFF OPEN ccm (not signed off)`: 26 groups pass; setup at slow in `func` and one capacitance pin open |
 | Hand-off views | `make handoff` of the release run, each read back ([doc/handoff.rst](doc/handoff.rst)); not committed |
 | CI at the release commit | `.ci/run` on a clean clone of b1d0592 with an empty HOME, rerun after the release: exit 0, 14 min 46 s |
 | Record | [runs/release-1.0](runs/release-1.0.rst): contents, sign-off state and open items |
@@ -185,20 +150,11 @@ routed-timing` agrees with sign-off from run 28 on.
 Open, each in [signoff/pending](signoff/pending) with its figure (run 28, release 1.0's in
 [runs/release-1.0](runs/release-1.0.rst)):
 
-- Setup -0.292 ns at slow in `func` on 21 endpoints, all in the statistics unit's sequencer and operand
+- Setup at slow in `func`, -0.292 ns on 21 endpoints, all in the statistics unit's sequencer and operand
   select: `u_stats.u_mac.a_op[15]` from the block column register through the column compares, the
-  select decode and the operand multiplexer, whose inputs come from SRAM read registers in both towers
-  and the north row, and the sequencer's `step` and `phase` registers. The ECO's rounds, the skew step
-  and the registered block grid have not closed it (run 27: -0.0007 ns, run 26: -0.090 ns). Registering
-  the column flags and the size checks (run 29) and the pass-row flags (trial 29a) took global route
-  from -2.85 to -0.86 and -0.76 ns, and moved the worst paths into the statistics multiplier. There the
-  ECO's repair reads -0.131 ns on its estimate and -1.377 ns on extraction (trial 29b), a difference not
-  yet explained, and the operand registers' gated clock arrives 0.5 ns after the product registers'.
-- Clock pin slew in trial 29b: 14 pins over 150 ps (400.54 ps at most) behind gated branch buffers up to
-  619 um away, which the clock tree step's reach limit did not cover. Commit 097d210 buffers such
-  registers; its clock-tree stage on run 29's placement buffered 15, but no route or sign-off has it yet.
-- Capacitance on one ECO buffer, 338.4 fF against 300 at slow, kept because the ECO ranked its rounds by
-  setup first; the rounds are now ranked by slew, capacitance and fanout violations first.
+  select decode and the operand multiplexer, and the sequencer's `step` and `phase` registers.
+- Capacitance at slow and typical on one ECO buffer, `fanout20869/X`, 338.4 and 304.0 fF against 300,
+  kept because the ECO ranked its rounds by setup before electrical violations.
 - `make rc-correlation`: every layer's unit R and C within 0.9% of extraction, 2 of the 100 worst paths
   beyond 10% (largest 10.30%, mean +1.43%); run 27 passed.
 - `make clock-ndr`: the router took the clock tree's rule off one clock net in each of the antenna repairs
