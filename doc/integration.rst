@@ -156,18 +156,21 @@ follow the AHB-Lite rule, released synchronously to ``hclk``.
 The two resets need no order. At power-up both are asserted, and either may be released first once its
 clock runs. Either reset may later be applied alone, and the other side keeps running. The AHB slave
 answers every transfer with ERROR while the core is in reset and for at most 3 ``clk`` and 6 ``hclk``
-cycles after ``rst_n`` is released, so firmware polls ``CORE_STATUS`` after a core reset until a read ends
-with OKAY before it programs the block. The outcome of each reset is given in :doc:`interface`.
+cycles after ``rst_n`` is released. When ``hresetn`` overlapped the core reset, the window ends at the
+later of that bound and 6 ``hclk`` cycles after ``hresetn`` is released. Firmware therefore polls
+``CORE_STATUS`` after a core reset until a read ends with OKAY before it programs the block. The outcome
+of each reset is given in :doc:`interface`.
 
 Firmware
 --------
 
 After reset the block passes pixels through unchanged. Firmware writes the frame size, the zone step, the
-regularization, the calibrated matrices and the firmware bank of the zone table, then sets
-``CTRL.COMMIT`` and waits for ``STATUS.COMMIT_TAKEN`` before it writes again. Every commit swaps the zone
-table banks, so the firmware bank must hold the complete table that the following frames are to use. The
-grid is used from the second complete frame after a commit of a zone table, and the default position is used
-until then.
+regularization, the calibrated matrices and the firmware bank of the zone table, then sets ``CTRL.COMMIT``
+and waits for ``STATUS.COMMIT_TAKEN``, or for ``CTRL.COMMIT`` to read 0, before it writes again. A commit
+that BIST or a core reset cancels is never taken and raises no event. Every commit swaps the zone table
+banks, so the firmware bank must hold the complete table that the following frames are to use. The grid is
+used from the second complete frame after a commit of a zone table, and the default position is used until
+then.
 
 BIST
 ----
@@ -181,6 +184,7 @@ Scan
 ----
 
 There are nine chains, ``scan_in[7:0]`` and ``scan_out[7:0]`` on ``clk`` and ``scan_in[8]`` and
-``scan_out[8]`` on ``hclk``. In shift mode ``test_mode`` and ``scan_en`` are held at 1, ``rst_n`` is held
-released, and both clocks run at 25 MHz. In functional mode ``test_mode`` and ``scan_en`` are held at 0.
+``scan_out[8]`` on ``hclk``. In shift mode ``test_mode`` and ``scan_en`` are held at 1, ``rst_n`` and
+``hresetn`` are held released, and both clocks run at 25 MHz. In functional mode ``test_mode`` and
+``scan_en`` are held at 0.
 The SRAMs are not in the chains and are tested through the BIST port.

@@ -116,12 +116,13 @@ and follows a change of ``STATUS`` or ``IRQ_ENABLE`` one ``hclk`` cycle later.
 Where requests meet
 -------------------
 
-A commit is pending from the write of ``CTRL.COMMIT`` until it is taken, and ``CTRL.COMMIT`` reads 1 for
-that time. BIST is active from the first ``clk`` edge that samples ``bist_en`` high until the third edge
-that samples it low in a row, and ``CORE_STATUS`` bit 2 reads 1 for that time. An AHB access reaches the
-core some ``clk`` cycles after its address phase, a number that depends on the phase of the two clocks. The
-order of an AHB access and an event on ``clk`` within that crossing is therefore free at the ports, and
-each row below gives the outcome for either order where it matters.
+A commit is pending from the write of ``CTRL.COMMIT`` until it is taken or cancelled (by BIST or a core
+reset), and ``CTRL.COMMIT`` reads 1 for that time. BIST is active from the first ``clk`` edge that samples
+``bist_en`` high until the third edge that samples it low in a row, and ``CORE_STATUS`` bit 2 reads 1 for
+that time. An AHB access reaches the core some ``clk`` cycles after its address phase, a number that
+depends on the phase of the two clocks. The order of an AHB access and an event on ``clk`` within that
+crossing is therefore free at the ports, and each row below gives the outcome for either order where it
+matters.
 
 Commit and frames
 ~~~~~~~~~~~~~~~~~
@@ -147,8 +148,9 @@ shadow register or matrix read      returns the shadow value at any time. The ac
 commit and BIST                     ``bist_en`` sampled high cancels a commit that no start of frame has
                                     sampled, and no commit-taken event follows. A commit that a start of
                                     frame has sampled but the statistics unit has not yet taken is taken
-                                    and reported, without the zone table's committed state. A write to
-                                    ``CTRL`` while BIST is active gets ERROR.
+                                    and reported, without the zone table's committed state. A start of
+                                    frame at the edge that first samples ``bist_en`` high samples the
+                                    commit first. A write to ``CTRL`` while BIST is active gets ERROR.
 frame-done and ``STATUS`` clear     a set and a write-1-to-clear in the same ``hclk`` cycle leave the
                                     bit set
 =================================== ===================================================================
@@ -226,13 +228,20 @@ An AHB reset (``hresetn``) alone
     and held until the bridge's empty handshake is done, and is then performed. No status bit is set by
     the reset.
 
+Both resets
+    When ``hresetn`` is asserted while the core is in reset, or before the view of a core reset is
+    released, transfers addressed within 4 ``hclk`` cycles after ``hresetn`` ends get ERROR with no
+    change, and events are not raised for that time.
+
 BIST port
 ---------
 
 The BIST controller of the chip drives the port on ``clk``. The port's inputs are registered, so inputs
 sampled at edge e access the SRAM selected by ``bist_sel`` at edge e + 1. A request is let through only
 when ``bist_en`` has been sampled high at edge e and at the two edges before it, and is dropped otherwise.
-Functional accesses resume when ``bist_en`` has been sampled low at three edges in a row.
+Functional accesses resume when ``bist_en`` has been sampled low at three edges in a row. The registers
+that sample ``bist_en`` are cleared by the core reset, so after it ``bist_en`` is first sampled at edge
+e + 2 (e as defined under Pixel port), and the first request let through is the one sampled at edge e + 4.
 
 ======== ========== ==========================
 bist_sel Instance   Address and data bits

@@ -43,7 +43,8 @@ A frame is W pixels by H lines, with 64 <= W <= 1920 and 104 <= H <= 1080, taken
 Blocks are 32x32 pixels. The grid has one point per block, GW = ceil(W/32) columns and GH = ceil(H/32) rows.
 The last block column is LW = W - 32(GW - 1) pixels wide and the last block row LH = H - 32(GH - 1) lines
 tall. Block (r, c) is w(c) pixels wide, 32 except LW for c = GW - 1, and h(r) lines tall, 32 except LH for
-r = GH - 1. Grid point (r, c) stands at the centre of its block, pixel (32c + 16, 32r + 16).
+r = GH - 1. Grid point (r, c) stands at pixel (32c + 16, 32r + 16), the centre of a full block, also for a
+partial last block.
 
 Pixel position
 --------------
@@ -221,9 +222,11 @@ Frame errors
 A frame error is raised, at most once a frame, when a pixel lies beyond the programmed size (x >= W or
 y >= H), when a line ends at x != W - 1, when a start of frame arrives before line H - 1 has ended, or at
 a start of frame whose programmed size is out of range. Pixels keep flowing with the constant latency.
-Pixels beyond the programmed width take the nearest grid column. Once a line has ended short, or
+Pixels beyond the programmed width follow the column interpolation by x like any pixel, and take column
+GW - 1 alone from x = 32 (GW - 1) + 16. Lines beyond the programmed height read the grid while the frame's
+own statistics rewrite it, so their pixel values are not specified. Once a line has ended short, or
 ``bist_en`` has been high in a frame that uses the grid, the pixel values of the rest of that frame are
-not specified, while valid, flags and latency are.
+not specified either. Valid, flags and latency are specified in every case.
 
 Statistics sequence
 ~~~~~~~~~~~~~~~~~~~
@@ -235,7 +238,8 @@ the next one is being summed. When the last line of block row r has ended, the s
 row, forms I and p for each column and updates the window column sums. It then computes a and b for grid
 row r - 1 and the final slope and offset for grid row r - 2, and writes them to the coefficient grid. After
 the frame's last line it runs this pass for rows GH - 1, GH and GH + 1, which flushes grid rows GH - 3 to
-GH - 1, and the frame-done event is raised when the flush ends.
+GH - 1, and the frame-done event is raised when the flush ends. A frame error before line H - 1 has ended
+stops that frame's statistics, so the frame has no flush and raises no frame-done.
 
 A pass reads the block sums of its row first, one word every 33 cycles (43 for a partial block), and
 then works from its own SRAMs. A field is overwritten by the first line of the next block row but one,
@@ -311,8 +315,9 @@ Clock    Port   Frequency                              Setup and hold uncertaint
 ``hclk`` hclk   66 MHz (15.15 ns), asynchronous         0.45 ns, 0.05 ns
 ======== ====== ====================================== ================================
 
-The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 25 MHz (40 ns), with ``scan_en`` and
-``test_mode`` at 1, and at 0 in ``func``.
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 25 MHz (40 ns), ``scan_en`` and
+``test_mode`` are 1, and ``rst_n`` and ``hresetn`` are held released. In ``func`` ``scan_en`` and
+``test_mode`` are 0.
 
 ``rst_n`` is asserted asynchronously and released through a two-stage synchronizer on ``clk``, which
 ``test_mode`` bypasses. ``hresetn`` is asserted asynchronously and released synchronously to ``hclk`` by
@@ -336,8 +341,10 @@ while the other side samples it.
 The ``hclk`` side keeps its own view of the core reset. ``rst_n`` sets a capture flag asynchronously, and
 the flag reaches the AHB logic only through a two-stage ``hclk`` synchronizer, so no ``hclk`` register sees
 the asynchronous edge. The flag is cleared once the synchronized view is asserted and the core's released
-reset has passed its own two-stage ``hclk`` synchronizer. A pending transfer ends with ERROR when the view
-asserts. A core that leaves reset with a request raised answers it as aborted and performs nothing.
+reset has passed its own two-stage ``hclk`` synchronizer. ``hresetn`` holds both synchronizers at 0, so a
+core reset that overlaps ``hresetn`` asserts the view again for up to four ``hclk`` cycles after
+``hresetn`` ends. A pending transfer ends with ERROR when the view asserts. A core that leaves reset with a
+request raised answers it as aborted and performs nothing.
 
 After ``hresetn``, and after the core-reset view is released, the ``hclk`` side cannot tell whether the
 core is still working on an access that the reset cut off. It therefore starts with one empty handshake,
