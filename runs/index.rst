@@ -208,6 +208,20 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
     chains, trial
 29b ECO without buffer         run 29   sign-off STA   -1.377   -19.02    0.050    \-       \-    \-
     chains, trial
+30  registered flags in a      44b6609  placement      -2.16    -144.9    \-       \-       \-    \-
+    full run
+30  registered flags in a      44b6609  clock tree     +0.035   0.000     0.050    \-       \-    \-
+    full run
+30  registered flags in a      44b6609  global route   -0.76    -36.65    \-       0 / 0    \-    \-
+    full run
+30  registered flags in a      44b6609  detailed route -0.683   \-        -0.016   \-       0     \-
+    full run
+30  registered flags in a      44b6609  ECO round 1    -0.644   \-        0.050    \-       0     \-
+    full run
+30  registered flags in a      44b6609  skew step      -0.653   \-        0.034    \-       0     \-
+    full run
+30  registered flags in a      44b6609  sign-off STA   -0.653   -4.62     0.034    \-       0     657,486
+    full run
 === ========================== ======== ============== ======== ========= ======== ======== ===== ===========
 
 Records:
@@ -238,4 +252,5 @@ Records:
 - :doc:`27-block-grid-full-run` (run 27 and the trial 27a)
 - :doc:`28-clock-reach-full-run` (run 28 and the trial 28a)
 - :doc:`29-registered-flags` (run 29 and the trials 29a and 29b)
+- :doc:`30-multiplier-full-run`
 - :doc:`release-1.0`

@@ -23,17 +23,14 @@ with the courtyard between them. The placed layout is in [doc/ccm_placed.png](do
 b1d0592 with 8 threads. `signoff` ended OPEN on setup at slow in `func` (-0.090 ns on 2 endpoints) and
 on the capacitance of one SRAM output (`u_stats.u_wc.u_macro/A_DOUT[52]`, 64.94 fF against 64).
 
-The last full sign-off is run 28 ([runs/28](runs/28-clock-reach-full-run.rst)), `make signoff` from a
-clean checkout of commit 0729878. `signoff` ended OPEN on setup at slow in `func` (-0.292 ns on 21
-endpoints of the statistics sequencer's operand select) and on the capacitance of one ECO buffer
-(`fanout20869/X`, 338.4 fF against 300 at slow and 304.0 fF at typical). Its record gives hold as met at
-every corner in both modes (0.048 ns at fast), slew and fanout as met, and the clock checks as passed.
-[signoff/pending](signoff/pending) names these three items alone (`setup/func/slow_1p08V_125C`,
-`capacitance/func/slow_1p08V_125C` and `capacitance/func/typ_1p20V_25C`), so a miss in any other item of
-the slack, electrical and clock checks fails sign-off. The commits after 0729878 (registered sequencer
-flags, the ECO's removal of buffer chains, the clock tree's reach buffers behind clock gates and the skew
-step's clock slew limit) have no full sign-off run yet; run 29 and its trials are in
-[runs/29](runs/29-registered-flags.rst).
+The last full sign-off is run 30 ([runs/30](runs/30-multiplier-full-run.rst)), `make signoff` from a
+clean checkout of commit 44b6609. Setup misses at slow in `func` by 0.653 ns on 10 endpoints, all inside
+the statistics multiplier (`u_stats.u_mac.b_op[1]` to `partial`). Every other item of the slack,
+electrical and clock checks passes: setup at typical and fast and in `shift`, hold at every corner in
+both modes (0.034 ns at fast), recovery, removal, output setup and hold, pulse width, slew,
+capacitance, fanout, port buffers, clock pin slew and port register skew. [signoff/pending](signoff/pending) names the setup item
+alone (`setup/func/slow_1p08V_125C`), so a miss in any other item fails sign-off. Of the project's
+post-route scripts only `make stage-margins` fails.
 
 ## Release 1.0
 
@@ -140,30 +137,25 @@ BIST, each reset alone with a transfer in the first cycle after it), the two-fra
 generated flow set-up with its reference ([doc/flow_setup.rst](doc/flow_setup.rst)), the towers floorplan
 with the macro gap from a DRC run of each pair, its floorplan check with four bad cases, grid, scan
 stitching by location with the shift simulation, the designed clock trees with the SRAM clock offset and
-no tree wire round a strip, the flow timed at sign-off's corner capacitance, and in runs 26 and 28: hold
-met at every corner in both modes, the `clocks` checks (clock pin slew and port register skew), antennas,
-routing, the kit's DRC deck, LVS, grid and IR, an ECO of up to four rounds that hands on its best round,
-the clock skew step after it, `make clock-report`, and the hand-off views built by `make handoff` from
-the final database and read back by the tools that use them ([doc/handoff.rst](doc/handoff.rst)). `make
-routed-timing` agrees with sign-off from run 28 on.
+no tree wire round a strip, the flow timed at sign-off's corner capacitance, and in run 30: hold met at
+every corner in both modes, slew, capacitance and fanout, the `clocks` checks (clock pin slew and port
+register skew), antennas, routing, the kit's DRC deck, LVS, grid and IR, an ECO of up to four rounds that
+hands on its best round, the clock skew step after it, `make rc-correlation`, `make clock-ndr`, `make
+clock-report`, and the hand-off views built by `make handoff` from the final database and read back by
+the tools that use them ([doc/handoff.rst](doc/handoff.rst)). `make routed-timing` agrees with sign-off
+from run 28 on.
 
-Open, each in [signoff/pending](signoff/pending) with its figure (run 28, release 1.0's in
+Open, each in [signoff/pending](signoff/pending) with its figure (run 30, release 1.0's in
 [runs/release-1.0](runs/release-1.0.rst)):
 
-- Setup at slow in `func`, -0.292 ns on 21 endpoints, all in the statistics unit's sequencer and operand
-  select: `u_stats.u_mac.a_op[15]` from the block column register through the column compares, the
-  select decode and the operand multiplexer, and the sequencer's `step` and `phase` registers.
-- Capacitance at slow and typical on one ECO buffer, `fanout20869/X`, 338.4 and 304.0 fF against 300,
-  kept because the ECO ranked its rounds by setup before electrical violations.
-- `make rc-correlation`: every layer's unit R and C within 0.9% of extraction, 2 of the 100 worst paths
-  beyond 10% (largest 10.30%, mean +1.43%); run 27 passed.
-- `make clock-ndr`: the router took the clock tree's rule off one clock net in each of the antenna repairs
-  of the global-route and route stages, where the incremental routes after the repairs left 18 one-track
-  overflows. Those overflows came with commit 533538e; runs 25 and 26 had none.
-- `make stage-margins`: the drift to sign-off from placement (-1.438 ns setup, -0.637 ns hold), from the
-  clock tree (+0.301 ns at slow, -0.923 ns at fast) and from global route (-2.558 ns setup, including the
-  ECO's repair, and -0.198 ns hold) is beyond the margins. The clock-tree and global-route margins are
-  also the repair margins, and a trial that raised the clock tree's to 1.0 ns made global route worse.
+- Setup at slow in `func`, -0.653 ns on 10 endpoints, `u_stats.u_mac.partial` from `u_stats.u_mac.b_op[1]`
+  through the Booth select and the partial-product adder. The operand register's gated clock arrives
+  0.61 ns after the product register's, and the skew step's delay cell for the six worst product
+  registers would have put their clock slew over 150 ps.
+- `make stage-margins`: the drift to sign-off from placement (-1.507 ns setup, -0.609 ns hold), from the
+  clock tree (+0.688 ns at slow, -0.880 ns at fast) and from global route (-0.107 ns setup, -0.084 ns
+  hold) is beyond the margins. The clock-tree and global-route margins are also the repair margins, and
+  a trial that raised the clock tree's to 1.0 ns made global route worse.
 - Two mutant survivors that no port shows within the specification: a fetch word dropped only after a line
   shorter than 8 pixels, whose pixels the specification leaves unspecified, and a pixel counter step before
   the first start of frame, whose pixels use the default position either way. From ef63d6f on a third:
