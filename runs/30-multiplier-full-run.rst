@@ -65,9 +65,9 @@ under which nothing fails to be removed. The run's pending list still keyed its 
 ============================  ==========================================================================
 Check                         Run 30
 ============================  ==========================================================================
-setup, slow, func             -0.653 ns on 10 of 10,769 endpoints (4.62 ns in all), the worst five
-                              ``u_stats.u_mac.partial[38]`` to ``[42]`` from ``u_stats.u_mac.b_op[1]``;
-                              met at typical (2.926 ns), at fast (3.729 ns) and in shift
+setup, slow, func             -0.653 ns on 10 of 10,769 endpoints (4.62 ns in all), seven of them
+                              ``u_stats.u_mac.partial`` registers; met at typical (2.926 ns), at fast
+                              (3.729 ns) and in shift
 hold                          met at every corner in both modes, worst 0.034 ns at fast
 recovery, removal, output     met at every corner in both modes
 setup and hold, pulse width
@@ -85,7 +85,23 @@ power                         24.68 mW
 wire length                   3,493,420 um
 ============================  ==========================================================================
 
-The worst path runs from ``b_op[1]``, whose clock passes the operand clock gate
+Sign-off's report names the worst paths of each group only. The ten endpoints were listed by
+``report_checks -format end`` in the session of ``make routed-timing`` (the same database and
+parasitics), run again by hand:
+
+=============================================  ==================  ============================
+Endpoint                                       Slack (ns)          Start
+=============================================  ==================  ============================
+``u_stats.u_mac.partial[41]``, ``[40]``,       -0.653 to -0.564    ``u_stats.u_mac.b_op[1]`` for
+``[42]``, ``[39]``, ``[38]``, ``[37]``,                            the worst five
+``[35]``
+``u_ctrl.u_step_gate.u_cell/GATE``             -0.24               ``u_bist.bist_mode``
+``u_stats.u_zt.u_macro/A_ADDR[1]``             -0.10               ``u_stats.step[4]``
+``u_apply.u_fetch.offset_step[18]``            under 0.01          ``u_luma.s1_x[5]``
+=============================================  ==================  ============================
+
+The clock gate's check is clocked at 1.74 ns, at the gate's place high in the tree, and ``bist_mode``
+launches at 2.84 ns from a leaf. The worst path runs from ``b_op[1]``, whose clock passes the operand clock gate
 ``u_stats.u_mac.u_b_gate`` and arrives at 2.859 ns, to ``partial[41]``, whose clock arrives at 2.250 ns. The
 select reaches the Booth multiplexers 1.27 ns after the register's output, through an inverter and four
 placement buffers (``place13726`` to ``place13723``), and the partial-product adder takes the rest::

@@ -24,13 +24,13 @@ b1d0592 with 8 threads. `signoff` ended OPEN on setup at slow in `func` (-0.090 
 on the capacitance of one SRAM output (`u_stats.u_wc.u_macro/A_DOUT[52]`, 64.94 fF against 64).
 
 The last full sign-off is run 30 ([runs/30](runs/30-multiplier-full-run.rst)), `make signoff` from a
-clean checkout of commit 44b6609. Setup misses at slow in `func` by 0.653 ns on 10 endpoints, all inside
-the statistics multiplier (`u_stats.u_mac.b_op[1]` to `partial`). Every other item of the slack,
+clean checkout of commit 44b6609. Setup misses at slow in `func` by 0.653 ns on 10 endpoints, seven of
+them inside the statistics multiplier (`u_stats.u_mac.b_op[1]` to `partial`). Every other item of the slack,
 electrical and clock checks passes: setup at typical and fast and in `shift`, hold at every corner in
 both modes (0.034 ns at fast), recovery, removal, output setup and hold, pulse width, slew,
-capacitance, fanout, port buffers, clock pin slew and port register skew. [signoff/pending](signoff/pending) names the setup item
-alone (`setup/func/slow_1p08V_125C`), so a miss in any other item fails sign-off. Of the project's
-post-route scripts only `make stage-margins` fails.
+capacitance, fanout, port buffers, clock pin slew and port register skew.
+[signoff/pending](signoff/pending) names the setup item alone (`setup/func/slow_1p08V_125C`), so a miss in
+any other item fails sign-off. Of the project's post-route scripts only `make stage-margins` fails.
 
 ## Release 1.0
 
@@ -148,10 +148,12 @@ from run 28 on.
 Open, each in [signoff/pending](signoff/pending) with its figure (run 30, release 1.0's in
 [runs/release-1.0](runs/release-1.0.rst)):
 
-- Setup at slow in `func`, -0.653 ns on 10 endpoints, `u_stats.u_mac.partial` from `u_stats.u_mac.b_op[1]`
-  through the Booth select and the partial-product adder. The operand register's gated clock arrives
-  0.61 ns after the product register's, and the skew step's delay cell for the six worst product
-  registers would have put their clock slew over 150 ps.
+- Setup at slow in `func`, -0.653 ns on 10 endpoints. Seven are `u_stats.u_mac.partial` registers, the
+  worst from `u_stats.u_mac.b_op[1]` through the Booth select and the partial-product adder. The operand
+  register's gated clock arrives 0.61 ns after the product register's, and the skew step's delay cell for
+  the six worst product registers would have put their clock slew over 150 ps. The other three are the
+  enable of the clock gate `u_ctrl.u_step_gate` (-0.24 ns), an address pin of the zone table SRAM (-0.10
+  ns) and one fetch register (under 0.01 ns).
 - `make stage-margins`: the drift to sign-off from placement (-1.507 ns setup, -0.609 ns hold), from the
   clock tree (+0.688 ns at slow, -0.880 ns at fast) and from global route (-0.107 ns setup, -0.084 ns
   hold) is beyond the margins. The clock-tree and global-route margins are also the repair margins, and
