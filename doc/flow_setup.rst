@@ -327,8 +327,8 @@ table, the unit R of every layer was within 1.4% of extraction, the capacitance 
 and that of Metal5 54.8% low, and 24 of the 100 paths were off by more than 10% (29.9% at most, mean
 -3.0%); the first floorplan (``runs/09``) gave 24% and 54% and 11 paths. The table fitted there is in the
 set-up. With it, ``make rc-correlation`` found every layer within 1.9% and 3 paths beyond 10% in runs 25
-and 26, passed in run 27, and found every layer within 0.9% and 2 paths beyond 10% (largest 10.30%, mean
-+1.43%) in run 28. Each run of the check writes the correlation table, per layer and per path, to
+and 26, passed in run 27, found every layer within 0.9% and 2 paths beyond 10% (largest 10.30%, mean
++1.43%) in run 28, and passed in run 30 (every layer within 0.7%, largest path 5.34%, mean -0.53%). Each run of the check writes the correlation table, per layer and per path, to
 ``build/checks/rc/rc_correlation.txt``; run 28's is committed as ``flow/setup/rc_correlation.txt``.
 
 Stage margins
@@ -337,7 +337,7 @@ Stage margins
 ``flow/stage_margins.toml`` holds the setup and hold margins of placement, clock tree and global routing,
 each with its reason. The clock-tree and global-route margins are also the repair margins of those
 stages. The placement margins are run 24's drift to sign-off. The clock-tree and global-route margins
-hold the earlier repair margin of 0.05 ns, and ``make stage-margins`` failed in runs 25 to 28.
+hold the earlier repair margin of 0.05 ns, and ``make stage-margins`` failed in runs 25 to 28 and 30.
 In run 28 the drift from global route was -2.558 ns of setup, most of it the ECO's
 repair of the paths that global route left failing, and from the clock tree +0.301 ns at slow and
 -0.923 ns at fast. A new block sets its margins from its own drift, and takes a repair margin from it
