@@ -139,6 +139,15 @@ this run's figure. The electrical rows are removed, because no electrical item f
 of ``make rc-correlation`` and ``make clock-ndr``, which passed. The row of ``make stage-margins`` carries
 this run's drifts.
 
+The run's tree was then moved to commit 82ef882, which holds those rows and changes no input of a flow
+stage, and ``make -k signoff NUM_CORES=8`` was run in it again (77 min). Every stage reported ``inputs
+unchanged``, so sign-off and the post-route scripts ran on the same databases::
+
+    SIGNOFF OPEN ccm (not signed off): 27 passed; open: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+    signoff: failed: stage-margins
+
+The slack and electrical figures are the ones above, and the post-route scripts gave the same results.
+
 What was not done
 -----------------
 

@@ -30,7 +30,8 @@ electrical and clock checks passes: setup at typical and fast and in `shift`, ho
 both modes (0.034 ns at fast), recovery, removal, output setup and hold, pulse width, slew,
 capacitance, fanout, port buffers, clock pin slew and port register skew.
 [signoff/pending](signoff/pending) names the setup item alone (`setup/func/slow_1p08V_125C`), so a miss in
-any other item fails sign-off. Of the project's post-route scripts only `make stage-margins` fails.
+any other item fails sign-off. With those rows, sign-off on run 30's databases ends `SIGNOFF OPEN ccm (not
+signed off): 27 passed; open: slack`. Of the project's post-route scripts only `make stage-margins` fails.
 
 ## Release 1.0
 
