@@ -138,7 +138,7 @@ commit and start of frame           the commit is sampled by the first start-of-
                                     start of frame or the next, and the order is free.
                                     ``STATUS.COMMIT_TAKEN`` tells firmware when it has been taken.
 commit and the statistics flush     taken by the statistics unit only after the flush, or at once when
-                                    the previous frame ended early
+                                    the previous frame ended early or its flush was cut
 second commit while pending         ERROR, nothing changes
 shadow register or matrix write     ERROR, nothing changes. The pixel path reads only the active
 while pending                       settings, which change when the commit is taken, so an AHB write

@@ -239,7 +239,10 @@ row, forms I and p for each column and updates the window column sums. It then c
 row r - 1 and the final slope and offset for grid row r - 2, and writes them to the coefficient grid. After
 the frame's last line it runs this pass for rows GH - 1, GH and GH + 1, which flushes grid rows GH - 3 to
 GH - 1, and the frame-done event is raised when the flush ends. A frame error before line H - 1 has ended
-stops that frame's statistics, so the frame has no flush and raises no frame-done.
+stops that frame's statistics, so the frame has no flush and raises no frame-done. A frame error after line
+H - 1 has ended (extra lines) does not stop the flush, but a start of frame that comes before the flush has
+ended cuts it: no frame-done is raised for that frame, and a commit that this start of frame samples is taken
+at once. The frame has raised a frame error, so the next frame does not use its grid.
 
 A pass reads the block sums of its row first, one word every 33 cycles (43 for a partial block), and
 then works from its own SRAMs. A field is overwritten by the first line of the next block row but one,
