@@ -10,6 +10,7 @@ include tests/scan/scan.mk
 include mk/floorplan_check.mk
 include mk/post_route.mk
 include mk/handoff.mk
+include mk/antenna.mk
 
 SIGNOFF_OUT = build/signoff
 PLACED_ODB = $(CCM_RESULTS)/3_place.odb
@@ -20,7 +21,7 @@ PLACED_ODB = $(CCM_RESULTS)/3_place.odb
 all: model-test reset-x reset-x-bad bench place check-floorplan check-floorplan-bad check-placed check-placed-bad scan-shift scan-shift-bad early picture
 
 # the test command of CI
-test: model-test reset-x reset-x-bad function place early check-floorplan check-floorplan-bad check-placed check-placed-bad scan-shift scan-shift-bad clock-ndr-bad
+test: model-test reset-x reset-x-bad function place early check-floorplan check-floorplan-bad check-placed check-placed-bad scan-shift scan-shift-bad clock-ndr-bad antenna-strict-bad
 
 function:
 	signoff run signoff/ccm.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/function
@@ -74,15 +75,18 @@ routed-timing: finish
 	mv build/checks/routed/4_cts_clock.txt build/checks/routed/routed_timing.txt
 
 # Every result from a clean checkout to GDS, the whole sign-off, the project's own scripts
-# and the hand-off views. It takes hours and runs outside CI. Every part runs, and the
-# target fails at the end if any part failed.
+# and the hand-off views. It takes hours and runs outside CI. The strict antenna check runs
+# beside sign-off. Every part runs, and the target fails at the end if any part failed.
 signoff: all finish power-sources routed-picture
-	@failed=""; \
+	@failed=""; mkdir -p build/checks; \
+	$(MAKE) --no-print-directory antenna-strict > build/checks/antenna_strict.log 2>&1 & antenna=$$!; \
 	signoff run signoff/ccm.toml -j 12 --record --out $(SIGNOFF_OUT)/ccm || failed="$$failed signoff"; \
 	for target in routed-timing rc-correlation rc-correlation-bad clock-ndr clock-report clock-report-bad \
-	  stage-margins stage-margins-bad handoff handoff-bad handoff-readback-bad; do \
+	  stage-margins stage-margins-bad handoff handoff-bad handoff-readback-bad antenna-strict-bad; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
+	wait $$antenna || failed="$$failed antenna-strict"; \
+	grep -E '^(FAIL|stands|antenna)' build/checks/antenna_strict.log; \
 	if [ -f $(CCM_RESULTS)/eco_failed.txt ]; then failed="$$failed eco"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"

@@ -35,6 +35,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 source $::env(CCM_FLOW_DIR)/eco_procs.tcl
+source $::env(CCM_FLOW_DIR)/sram_diodes.tcl
 
 # the signal nets that the detailed router's last report names
 proc ccm_eco_violation_nets {report} {
@@ -128,6 +129,9 @@ proc ccm_eco_round {round arguments kept_rounds} {
     return 0
   }
 
+  # diodes for the SRAM pins that the repairs buffered (flow/sram_diodes.tcl), legalized and
+  # routed with the other new cells
+  puts "eco round $round: [ccm_sram_diodes] SRAM diodes added"
   set locked [ccm_eco_legalize_changed $cells_before]
   puts "eco round $round: $locked unchanged cells locked while the new and resized cells are legalized"
   set touched [ccm_eco_changed_nets $cells_before $nets_before]

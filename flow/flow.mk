@@ -106,10 +106,12 @@ $(CCM_STAMPS)/cts: $(CCM_STAMPS)/place ccm-flow-force
 # global routing, then detailed routing with antenna repair and fill cells, then metal fill,
 # the final report and the GDS
 CCM_GROUTE_INPUTS = $(CCM_STAMPS)/cts $(CCM_ROOT)/flow/config.mk $(CCM_ROOT)/flow/global_route.tcl \
+  $(CCM_ROOT)/flow/sram_diodes.tcl \
   $(CCM_ROOT)/flow/plan.tcl $(CCM_ROOT)/flow/stage_margins.toml $(CCM_ROOT)/constraints/ccm_func.sdc
 CCM_ROUTE_INPUTS = $(CCM_STAMPS)/groute $(CCM_ROOT)/flow/config.mk
 CCM_ECO_INPUTS = $(CCM_STAMPS)/route $(CCM_ROOT)/flow/config.mk $(CCM_ROOT)/flow/eco.tcl \
   $(CCM_ROOT)/flow/eco_procs.tcl $(CCM_ROOT)/flow/eco_skew.tcl $(CCM_ROOT)/flow/plan.tcl \
+  $(CCM_ROOT)/flow/sram_diodes.tcl \
   $(CCM_ROOT)/constraints/ccm_func.sdc
 CCM_FINISH_INPUTS = $(CCM_STAMPS)/eco $(CCM_ROOT)/flow/config.mk $(CCM_ROOT)/flow/final_names.tcl
 
