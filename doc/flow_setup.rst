@@ -67,7 +67,7 @@ Tap          none                                                  the kit has n
 ============ ===================================================== ================================================
 
 The tristate cells are barred because the block has no bus with several drivers, and the antenna diode
-because only antenna repair places it, by name. ``sg13g2_sdfbbp_1`` is in the kit's exclude lists but not
+because only antenna repair and the SRAM diode step place it, by name. ``sg13g2_sdfbbp_1`` is in the kit's exclude lists but not
 in the platform's, and the generator bars it too, since no flip-flop of the block needs both set and reset.
 
 Three lists are records only, because no step of the flow reads them. The clock tree step passes
@@ -115,6 +115,27 @@ typical in trial 29b). A new block keeps the limit, and sets it anew only from i
 at that distance. Every buffer that the script adds drives a net named after it with ``_net`` appended,
 because a net that bears an instance's name loses its nodes when the extraction is read back
 (``STA-1652``).
+
+OpenROAD's ``check_antennas`` and ``signoff`` judge a net from the LEF's antenna values, which cannot show
+the metal and gates inside an SRAM. On the GDS of commit 16e6e7c, a strict copy of the kit's antenna deck,
+in which a driver or a diode protects a gate only from the metal that joins it, read four SRAM input nets
+at 223 to 257 on Metal4 against the technology LEF's 200, ``u_apply.u_cg1.u_macro/A_BIST_ADDR[5]`` the
+worst. The kit's own deck counts a driver for the whole net and passes them. Each SRAM input therefore
+gets an ``sg13g2_antennanp`` diode beside its pin, and each cell input that an SRAM output drives gets
+one beside its cell (``flow/sram_diodes.tcl``), so that the diode joins the gate on the lowest metals
+whatever route the net takes. The SRAM inputs' diodes are placed after the grid (``flow/post_pdn.tcl``),
+fixed in the nearest row outside the pin edge on the free sites nearest the pin, so that placement puts
+the logic round them. In run 32 all 2,050 found a place in the first three rows, 1,945 of them within
+16 um of their pin, where the rows begin 10 um from the macro (``MACRO_ROWS_HALO_Y``). Legalized after
+the clock tree instead (a trial on run 31's clock-tree database), three quarters of them landed 12 to
+133 um from their pins, since the rows in front of the pins were full by then. The global-route stage adds the diodes beside the
+SRAM outputs' loads before its first route, so that its repairs see their load. Each diode records the
+pin that it serves, so the same step runs again after that stage's timing repair and in each ECO round,
+and adds diodes only for pins that a repair has put on a new net. ``make antenna-strict`` runs the strict
+copy, made at run time from the kit's deck, on ``6_final.gds``: a ratio above 220 fails, and one from
+200 to 220 is listed and stands. ``make antenna-strict-bad`` shows it failing a gate at 316.9 and letting
+one at 210.8 stand, on a GDS that the kit's deck passes. ``make signoff`` runs the check beside
+``signoff``. A new block keeps the diodes and the check.
 
 After detailed routing, the ECO stage (``flow/eco.tcl``) repairs slack, slew and capacitance on
 parasitics extracted from the routed wires, locks every unchanged cell while the new and resized cells

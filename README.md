@@ -95,10 +95,11 @@ bench, synthesis, floorplan and placement, the floorplan and placement checks wi
 early sign-off run and the layout picture. `make test` is the test command, which CI runs through
 [.ci/run](.ci/run). It runs the model's test, the four-state reset simulation, `signoff` on lock, design,
 bench, mutants and coverage, the flow through placement, the early sign-off run on the placed database
-and the project's own checks of the floorplan, the placement and the scan chains. `make signoff` takes
-a clean checkout to GDS, runs the whole `signoff` and the project's own post-route scripts, and builds
-the hand-off views. Run 26 took 4 hours 32 minutes on 8 threads (94 minutes of it the ECO's four
-rounds and 10 its skew step; in sign-off the kit's DRC deck ran 79 minutes), and it runs outside CI.
+and the project's own checks of the floorplan, the placement and the scan chains, and the strict antenna
+check on its bad input. `make signoff` takes a clean checkout to GDS, runs the whole `signoff` and the
+project's own post-route scripts, the strict antenna check among them, and builds the hand-off views.
+Run 26 took 4 hours 32 minutes on 8 threads (94 minutes of it the ECO's four rounds and 10 its skew step;
+in sign-off the kit's DRC deck ran 79 minutes), and it runs outside CI.
 
 | Target | Result |
 |---|---|
@@ -117,6 +118,7 @@ rounds and 10 its skew step; in sign-off the kit's DRC deck ran 79 minutes), and
 | `make stage-margins`, `make stage-margins-bad` | drift of each stage's slack to sign-off against `flow/stage_margins.toml`, and the same failing on a bad case |
 | `make routed-timing` | the clock tree stage's slack and SRAM pin report (R11) on the routed block with sign-off's parasitics |
 | `make rc-table` | the flow set-up's RC table fitted to extraction of the routed block (`flow/setup/layer_rc.txt`) |
+| `make antenna-strict`, `make antenna-strict-bad` | the routed GDS, with the metal and gates inside the SRAMs, against a strict copy of the kit's antenna deck made at run time, in which a driver or a diode protects a gate only from the metal that joins it: a ratio above 220 fails, one from 200 to 220 is listed and stands; and the same failing on a GDS of two gates that the kit's deck passes (`tests/cases/antenna_bad.py`) |
 | `make handoff`, `make handoff-readback-bad` | GDS, LEF, netlists, SDC, SPEF and Liberty for chip integration in `build/handoff`, each read back by its tool, and the read-back failing on bad views |
 | `make bench-full-hd` | two 1920 x 1080 frames in the bench, outside CI |
 | `make signoff` | all of the above from a clean checkout, and `signoff run signoff/ccm.toml` |
