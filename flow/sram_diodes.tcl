@@ -73,13 +73,29 @@ proc ccm_sram_diode_create {master pin net} {
   return $diode
 }
 
+# true for a pin that a clock reaches, by the constraints loaded
+proc ccm_sram_diode_clock_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    utl::error FLW 141 "sram diodes: the timer finds no pin named $name"
+  }
+  return [expr {[llength [get_property $pin clocks]] > 0}]
+}
+
 # Each SRAM input's diode, fixed (FIRM) in the nearest row outside the pin edge (the macro's bottom edge,
 # or its top edge when the macro is mirrored), on the free sites nearest the pin and at most
 # reach um from it along the row; the next row out is tried when the first has no such sites,
-# up to three rows. Returns the count placed and the count left to the later pass.
+# up to three rows. Returns the count placed and the count left to the later pass. Clock pins
+# are left to the later pass, since the clock tree builder stops on a diode in a macro's clock
+# net (a segmentation fault in its latency balancing, with ODB-0047 on the diode, in run 32's
+# first attempt).
 proc ccm_sram_pin_diodes {{reach 8.0}} {
   set block [ord::get_db_block]
   set master [ccm_sram_diode_master]
+  if {![llength [all_clocks]]} {
+    utl::error FLW 142 "sram diodes: no clock is defined, so clock pins cannot be told"
+  }
   set width [$master getWidth]
   set reach [ccm_dbu $reach]
   # every row with its free sites; the cells placed so far are the macros, taps and end caps
@@ -117,7 +133,8 @@ proc ccm_sram_pin_diodes {{reach 8.0}} {
     set pins {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || ![$iterm isInputSignal]} {
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || ![$iterm isInputSignal]
+          || [ccm_sram_diode_clock_pin $iterm]} {
         continue
       }
       set pin_box [$iterm getBBox]
