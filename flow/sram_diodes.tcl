@@ -14,10 +14,11 @@
 # after the clock tree instead moved three quarters of them 12 to 133 um from their pins, since
 # the rows in front of the pins were full by then.
 #
-# ccm_sram_diodes adds the diodes that are missing and returns how many it added. A diode
-# records the pin it serves in the property ccm_diode_for, and a pin is served when a diode on
-# the pin's own net records it; so the procedure can run again after any repair that buffers
-# an SRAM net, and then adds diodes only for the new pins. Each new diode is put at its pin,
+# ccm_sram_diodes adds the diodes that are missing and returns how many it added and how many it
+# moved. A diode records the pin it serves in the property ccm_diode_for; a diode whose pin is
+# now on another net moves to that net, and a pin is served when a diode on its own net records
+# it. So the procedure can run again after any repair that buffers an SRAM net, and then adds
+# diodes only for the new pins. Each new diode is put at its pin,
 # outside the macro for an SRAM pin, and the caller legalizes it with detailed_placement and
 # connects its supplies with global_connect.
 
@@ -222,16 +223,33 @@ proc ccm_sram_diodes {} {
   set width [$master getWidth]
   set height [$master getHeight]
 
-  # the pins that diodes on each net serve already
+  # The pins that diodes on each net serve already. A diode stands beside its pin, so where a
+  # repair or the branch step has put the pin on a new net since, the diode moves to that net: in
+  # run 32's first complete attempt, placement's buffers had left 1,129 of the 2,034 diodes fixed
+  # at the floorplan on their pins' old nets.
   set served [dict create]
+  set moved 0
   foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $master} {
       continue
     }
     set property [odb::dbStringProperty_find $inst ccm_diode_for]
-    set net [[$inst findITerm A] getNet]
-    if {$property ne "NULL" && $net ne "NULL"} {
-      dict set served [$net getName] [$property getValue] 1
+    if {$property eq "NULL"} {
+      continue
+    }
+    set pin [$property getValue]
+    set diode_pin [$inst findITerm A]
+    if {[regexp {^(.*)/([^/]+)$} $pin all inst_name pin_name]
+        && [set target [$block findInst $inst_name]] ne "NULL"
+        && [set target_pin [$target findITerm $pin_name]] ne "NULL"
+        && [$target_pin getNet] ne "NULL" && [$target_pin getNet] ne [$diode_pin getNet]} {
+      $diode_pin disconnect
+      $diode_pin connect [$target_pin getNet]
+      incr moved
+    }
+    set net [$diode_pin getNet]
+    if {$net ne "NULL"} {
+      dict set served [$net getName] $pin 1
     }
   }
 
@@ -266,5 +284,5 @@ proc ccm_sram_diodes {} {
     dict set served [$net getName] $pin 1
     incr added
   }
-  return $added
+  return [list $added $moved]
 }
