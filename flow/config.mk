@@ -54,7 +54,6 @@ export MACRO_PLACE_HALO = 10 10
 export MACRO_ROWS_HALO_X = 10
 export MACRO_ROWS_HALO_Y = 10
 export PDN_TCL = $(CCM_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(CCM_FLOW_DIR)/post_pdn.tcl
 
 # placement
 # The standard cells fill 40% of the area left by the macros, and the placer packs the logic of

@@ -131,8 +131,7 @@ proc ccm_eco_round {round arguments kept_rounds} {
 
   # diodes for the SRAM pins that the repairs buffered (flow/sram_diodes.tcl), legalized and
   # routed with the other new cells
-  lassign [ccm_sram_diodes] added moved
-  puts "eco round $round: $added SRAM diodes added and $moved moved to their pins' nets"
+  puts "eco round $round: [ccm_sram_diodes] SRAM diodes added"
   set locked [ccm_eco_legalize_changed $cells_before]
   puts "eco round $round: $locked unchanged cells locked while the new and resized cells are legalized"
   set touched [ccm_eco_changed_nets $cells_before $nets_before]

@@ -28,8 +28,7 @@ CCM_PLATFORM_INPUTS = $(CCM_RC_TABLE) $(CCM_ROOT)/flow/setup/make_platform.py $(
 CCM_SYNTH_INPUTS = $(CCM_STAMPS)/platform $(CCM_RTL_FILES) $(CCM_ROOT)/flow/config.mk \
   $(CCM_ROOT)/constraints/ccm_func.sdc
 CCM_FLOORPLAN_INPUTS = $(CCM_STAMPS)/synth $(CCM_ROOT)/flow/config.mk \
-  $(addprefix $(CCM_ROOT)/flow/,plan.tcl outline.tcl floorplan.tcl pins.tcl scan_replace.tcl pdn.tcl \
-    post_pdn.tcl sram_diodes.tcl)
+  $(addprefix $(CCM_ROOT)/flow/,plan.tcl outline.tcl floorplan.tcl pins.tcl scan_replace.tcl pdn.tcl)
 CCM_PLACE_INPUTS = $(CCM_STAMPS)/floorplan $(CCM_ROOT)/flow/config.mk $(CCM_ROOT)/flow/plan.tcl \
   $(CCM_ROOT)/flow/post_global_place.tcl $(CCM_ROOT)/flow/scan_stitch.tcl \
   $(CCM_ROOT)/flow/sram_branches.tcl $(CCM_ROOT)/flow/bist_buses.tcl $(CCM_ROOT)/flow/place_checks.tcl

@@ -32,10 +32,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # a diode beside each SRAM input and each cell input that an SRAM drives (flow/sram_diodes.tcl),
 # legalized before the first route so that the repairs see their load
 source $::env(CCM_FLOW_DIR)/sram_diodes.tcl
-lassign [ccm_sram_diodes] added moved
+set diodes [ccm_sram_diodes]
 detailed_placement
 global_connect
-puts "sram diodes: $added added and $moved moved to their pins' nets before global route"
+puts "sram diodes: $diodes added before global route"
 
 pin_access
 set congestion $::env(REPORTS_DIR)/congestion.rpt
@@ -70,8 +70,8 @@ estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental
 # diodes for the SRAM pins that the repairs buffered
-lassign [ccm_sram_diodes] added moved
-puts "sram diodes: $added added and $moved moved to their pins' nets after the repairs"
+set diodes [ccm_sram_diodes]
+puts "sram diodes: $diodes added after the repairs"
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
 
