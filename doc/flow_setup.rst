@@ -134,10 +134,11 @@ further.
 Run 32 fixed the SRAM inputs' diodes at the floorplan instead, after the grid, on the free sites
 nearest each pin (1,947 of 2,034 within 16 um). Placement's buffers and the branch step then put 1,129
 of those pins on new nets; the diodes were moved to them. Global route found 35 overflow markers at the
-mouth of channel W before its repairs, where run 31 found none, a BIST read-back path stood at -3.82 ns
-after them, and the ECO's second round stopped on a segmentation fault. The clock tree builder also
-stops on a diode in a macro's clock net (a segmentation fault in its latency balancing, ``ODB-0047`` on
-the diode), so diodes on clock pins must wait for the tree in any case. The flow keeps run 31's way.
+east end of channel W, by its mouth, before its repairs, where run 31 found none; a BIST read-back path
+stood at -3.82 ns after them, and the ECO's second round stopped on a segmentation fault. Its GDS passed
+the strict antenna check below too, with two gates at 200.2. The clock tree builder also stops on a
+diode in a macro's clock net (a segmentation fault in its latency balancing, ``ODB-0047`` on the diode),
+so diodes on clock pins must wait for the tree in any case. The flow keeps run 31's way.
 
 ``make antenna-strict`` runs the strict copy, made at run time from the kit's deck, on ``6_final.gds``:
 a ratio above 220 fails, and one from 200 to 220 is listed and stands. ``make antenna-strict-bad``
