@@ -222,6 +222,19 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
     full run
 30  registered flags in a      44b6609  sign-off STA   -0.653   -4.62     0.034    \-       0     657,486
     full run
+31  SRAM antenna diodes        16e6e7c  placement      -2.155   -144.9    \-       \-       \-    \-
+31  SRAM antenna diodes        16e6e7c  clock tree     +0.051   0.000     0.050    \-       \-    \-
+31  SRAM antenna diodes        bb06c14  global route   -1.32    -45.94    \-       0 / \-   \-    \-
+31  SRAM antenna diodes        bb06c14  detailed route -1.305   \-        -0.041   \-       0     \-
+31  SRAM antenna diodes        bb06c14  ECO round 1    -1.213   \-        0.046    \-       0     \-
+31  SRAM antenna diodes        bb06c14  skew step      -1.219   \-        0.044    \-       0     \-
+31  SRAM antenna diodes        bb06c14  sign-off STA   -1.219   -10.64    0.045    \-       0     679,707
+32  diodes fixed at the        56b7a4b  placement      -2.20    -305.0    \-       \-       \-    \-
+    floorplan, trial
+32  diodes fixed at the        56b7a4b  global route   -3.82    -69.12    \-       35 / \-  \-    \-
+    floorplan, trial
+32  diodes fixed at the        56b7a4b  ECO round 1    -0.898   \-        0.006    \-       \-    \-
+    floorplan, trial
 === ========================== ======== ============== ======== ========= ======== ======== ===== ===========
 
 Records:
@@ -253,4 +266,5 @@ Records:
 - :doc:`28-clock-reach-full-run` (run 28 and the trial 28a)
 - :doc:`29-registered-flags` (run 29 and the trials 29a and 29b)
 - :doc:`30-multiplier-full-run`
+- :doc:`31-sram-diodes` (run 31 and the trial 32)
 - :doc:`release-1.0`
