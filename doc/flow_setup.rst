@@ -117,36 +117,28 @@ because a net that bears an instance's name loses its nodes when the extraction 
 (``STA-1652``).
 
 OpenROAD's ``check_antennas`` and ``signoff`` judge a net from the LEF's antenna values, which cannot show
-the metal and gates inside an SRAM. On the GDS of commit 16e6e7c, a strict copy of the kit's antenna deck,
-in which a driver or a diode protects a gate only from the metal that joins it, read four SRAM input nets
-at 223 to 257 on Metal4 against the technology LEF's 200, ``u_apply.u_cg1.u_macro/A_BIST_ADDR[5]`` the
-worst. The kit's own deck counts a driver for the whole net and passes them. Each SRAM input therefore
-gets an ``sg13g2_antennanp`` diode beside its pin, and each cell input that an SRAM output drives gets
-one beside its cell (``flow/sram_diodes.tcl``). The global-route stage puts them in before its first
-route and legalizes them, so that its repairs see their load. Each diode records the pin that it
-serves, and the same step runs again after that stage's timing repair and in each ECO round, and adds
-a diode for each pin that a repair has put on a new net. In run 31 the stage added 2,514 diodes before
-its route and 85 after its repairs, and the ECO's round 1 added 146. The rows begin 10 um from a macro
+the metal and gates inside an SRAM, and the kit's antenna deck counts a driver for the whole net, though
+it protects a gate only through the metal that joins them. Each SRAM input therefore gets an
+``sg13g2_antennanp`` diode beside its pin, and each cell input that an SRAM output drives gets one beside
+its cell (``flow/sram_diodes.tcl``). The global-route stage puts them in before its first route and
+legalizes them, so that its repairs see their load. Each diode records the pin that it serves, and the
+same step runs again after that stage's timing repair and in each ECO round, and adds a diode for each
+pin that a repair has put on a new net. In run 31 the stage added 2,514 diodes before its route and 85
+after its repairs, and the ECO's round 1 added 146. The rows begin 10 um from a macro
 (``MACRO_ROWS_HALO_Y``), and the rows in front of the pins are full by then, so of the diodes at SRAM
 inputs in run 31's final database 1,330 stand within 16 um of their pin, 599 from 16 to 40 um and 273
-further.
+further. The diodes cannot go in before the clock tree: the tree builder stops on a diode in a macro's
+clock net (``ODB-0047`` on the diode, then a segmentation fault in its latency balancing). Diodes fixed
+at the floorplan beside the pins, in trial 32, brought global-route overflow at the mouth of channel W
+and an ECO that crashed (``runs/31``).
 
-Run 32 fixed the SRAM inputs' diodes at the floorplan instead, after the grid, on the free sites
-nearest each pin (1,947 of 2,034 within 16 um). Placement's buffers and the branch step then put 1,129
-of those pins on new nets; the diodes were moved to them. Global route found 35 overflow markers at the
-east end of channel W, by its mouth, before its repairs, where run 31 found none; a BIST read-back path
-stood at -3.82 ns after them, and the ECO's second round stopped on a segmentation fault. Its GDS passed
-the strict antenna check below too, with two gates at 200.2. The clock tree builder also stops on a
-diode in a macro's clock net (a segmentation fault in its latency balancing, ``ODB-0047`` on the diode),
-so diodes on clock pins must wait for the tree in any case. The flow keeps run 31's way.
-
-``make antenna-strict`` runs the strict copy, made at run time from the kit's deck, on ``6_final.gds``:
-a ratio above 220 fails, and one from 200 to 220 is listed and stands. ``make antenna-strict-bad``
-shows it failing a gate at 316.9 and letting one at 210.8 stand, on a GDS that the kit's deck passes.
-``make signoff`` runs the check beside ``signoff``; it took 10 minutes on run 31's GDS. In run 31 it
-passed with nine gates from 200.5 to 202.7, none of them in an SRAM: six in the flip-flop
-``u_bist_west.rdata[46]`` and three in the buffer ``sram_branch_254``. A new block keeps the diodes and
-the check.
+``make antenna-strict`` runs a strict copy of the kit's deck, made at run time, on ``6_final.gds``, in
+which a driver or a diode protects a gate only from the metal that joins it: a ratio above 220 fails,
+and one from 200 to 220 is listed and stands. ``make antenna-strict-bad`` shows it failing a gate at
+316.9 and letting one at 210.8 stand, on a GDS that the kit's deck passes. ``make signoff`` runs the
+check beside ``signoff``; it took 10 minutes on run 31's GDS. In run 31 it passed with nine gates from
+200.5 to 202.7, none of them in an SRAM: six in the flip-flop ``u_bist_west.rdata[46]`` and three in the
+buffer ``sram_branch_254``. A new block keeps the diodes and the check.
 
 After detailed routing, the ECO stage (``flow/eco.tcl``) repairs slack, slew and capacitance on
 parasitics extracted from the routed wires, locks every unchanged cell while the new and resized cells

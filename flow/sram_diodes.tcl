@@ -1,9 +1,9 @@
 # Antenna diodes at the SRAMs' edges.
 #
 # OpenROAD's check_antennas judges a net from the LEF's antenna values and cannot see the metal
-# and gates inside a macro. On the GDS, where they are seen, the nets into an SRAM's inputs broke
-# the kit's ratio of 200 after the flow's own antenna repair, since an SRAM's own wire takes up
-# to 41% of it and a driver protects a gate only through the metal that joins them. Every SRAM
+# and gates inside a macro. On the GDS, where they are seen, a net into an SRAM input can break
+# the kit's ratio of 200 where the flow's own antenna repair passes it, since the SRAM's own wire
+# counts too and a driver protects a gate only through the metal that joins them. Every SRAM
 # input therefore gets an sg13g2_antennanp diode beside its pin, and every cell input that an
 # SRAM output drives gets one beside its cell, so that the diode joins the gate on the lowest
 # metals whatever route the net takes.

@@ -14,7 +14,9 @@ Run 31 was built in a clean clone of 16e6e7c with ``make cts NUM_CORES=8`` (synt
 then moved to commit bb06c14 and ``make -k signoff NUM_CORES=6`` was run in it, which took 177 min 54 s:
 global route 595 s, detailed route 2,385 s, ECO with its skew step 2,951 s, finish 137 s, and in sign-off
 the kit's DRC deck 3,941 s. The strict antenna check ran beside sign-off and took 10 min. The flow files
-of the commit that lands this record are those of bb06c14.
+of the commit that lands this record differ from bb06c14's only in the comment at the head of
+``flow/sram_diodes.tcl``; since stages rerun on any change of their inputs' content, a build of it runs
+global route and the stages after it again.
 
 Diodes
 ------
