@@ -133,6 +133,19 @@ global route    slow      setup -0.101 ns        0.05
 global route    fast      hold -0.105 ns         0.05
 ==============  ========  =====================  ========
 
+Run 33: the same flow at 8 threads
+----------------------------------
+
+Run 33 is ``make -k signoff NUM_CORES=8`` in a clean clone of ac4c747, whose flow files are bb06c14's.
+The stages took: synthesis 28 s, floorplan 25 s, placement 304 s, clock tree 159 s, global route 668 s,
+detailed route 2,117 s, ECO with its skew step 2,866 s, finish 159 s, and in sign-off the kit's DRC deck
+4,286 s. It gave run 31's figures at every stage that both print: placement -2.155 ns, clock tree
++0.051 ns, 2,514, 85 and 146 diodes, the ECO at -1.305 ns before its rounds and -1.213 ns after round 1,
+the skew step at -1.219 ns. ``signoff`` ended ``SIGNOFF OPEN ccm (not signed off): 27 passed; open:
+slack``, with -1.2193 ns on 12 of 10,769 endpoints (10.64 ns in all), and the strict antenna check
+passed with the same nine gates. Its post-route scripts were still running when this record was
+written, and their results are not recorded here.
+
 Trial 32: diodes fixed at the floorplan
 ---------------------------------------
 

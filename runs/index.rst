@@ -229,6 +229,7 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
 31  SRAM antenna diodes        bb06c14  ECO round 1    -1.213   \-        0.046    \-       0     \-
 31  SRAM antenna diodes        bb06c14  skew step      -1.219   \-        0.044    \-       0     \-
 31  SRAM antenna diodes        bb06c14  sign-off STA   -1.219   -10.64    0.045    \-       0     679,707
+33  run 31's flow at 8 threads ac4c747  sign-off STA   -1.219   -10.64    0.045    \-       0     679,707
 32  diodes fixed at the        56b7a4b  placement      -2.20    -305.0    \-       \-       \-    \-
     floorplan, trial
 32  diodes fixed at the        56b7a4b  global route   -3.82    -69.12    \-       35 / \-  \-    \-

@@ -35,7 +35,9 @@ recovery, removal, output setup and hold, pulse width, slew, capacitance, fanout
 slew and port register skew. [signoff/pending](signoff/pending) names the setup item alone
 (`setup/func/slow_1p08V_125C`), so a miss in any other item fails sign-off. Sign-off ends `SIGNOFF OPEN
 ccm (not signed off): 27 passed; open: slack`. Of the project's post-route scripts only `make
-stage-margins` fails. Run 31's routed layout is [runs/31-routed.png](runs/31-routed.png).
+stage-margins` fails. Run 31's routed layout is [runs/31-routed.png](runs/31-routed.png). Run 33, the
+same flow with 8 threads from a clean clone of ac4c747, gave the same stage figures and the same sign-off
+result.
 
 ## Release 1.0
 
