@@ -129,11 +129,12 @@ proc ccm_eco_round {round arguments kept_rounds} {
     return 0
   }
 
-  # diodes for the SRAM pins that the repairs buffered (flow/sram_diodes.tcl), legalized and
-  # routed with the other new cells
-  puts "eco round $round: [ccm_sram_diodes] SRAM diodes added"
   set locked [ccm_eco_legalize_changed $cells_before]
   puts "eco round $round: $locked unchanged cells locked while the new and resized cells are legalized"
+  # diodes for the SRAM pins that the repairs buffered (flow/sram_diodes.tcl), on the sites that
+  # the legalized repairs leave free, and routed with the other new cells
+  puts "eco round $round: [ccm_sram_diodes] SRAM diodes added"
+  ccm_eco_legalize_changed $cells_before
   set touched [ccm_eco_changed_nets $cells_before $nets_before]
   puts "eco round $round: [dict size $touched] nets changed by the repairs"
   # congestion left by global route stays allowed here, so that the changes still reach the

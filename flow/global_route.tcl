@@ -1,8 +1,8 @@
-# Antenna diodes at the SRAMs' pins, global routing of the clock-tree database, then design,
-# timing and antenna repair on global-route parasitics with incremental rerouting. The stock
-# step cannot allow congestion in its incremental routes (GRT-0116 stops the run), so every
-# route of this step allows it, and a congested run still repairs and reaches detailed routing
-# to show where it fails.
+# Global routing of the clock-tree database, then design and timing repair on global-route
+# parasitics with incremental rerouting, the antenna diodes at the SRAMs' pins and antenna
+# repair. The stock step cannot allow congestion in its incremental routes (GRT-0116 stops the
+# run), so every route of this step allows it, and a congested run still repairs and reaches
+# detailed routing to show where it fails.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(CCM_FLOW_DIR)/plan.tcl
@@ -28,14 +28,6 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_dont_use $::env(DONT_USE_CELLS)
-
-# a diode beside each SRAM input and each cell input that an SRAM drives (flow/sram_diodes.tcl),
-# legalized before the first route so that the repairs see their load
-source $::env(CCM_FLOW_DIR)/sram_diodes.tcl
-set diodes [ccm_sram_diodes]
-detailed_placement
-global_connect
-puts "sram diodes: $diodes added before global route"
 
 pin_access
 set congestion $::env(REPORTS_DIR)/congestion.rpt
@@ -69,10 +61,14 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental
-# diodes for the SRAM pins that the repairs buffered
+detailed_placement
+# a diode beside each SRAM input and each cell input that an SRAM drives (flow/sram_diodes.tcl),
+# on the sites that the legalized repairs leave free
+source $::env(CCM_FLOW_DIR)/sram_diodes.tcl
 set diodes [ccm_sram_diodes]
 puts "sram diodes: $diodes added after the repairs"
 detailed_placement
+global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
 
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -allow_congestion
