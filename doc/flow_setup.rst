@@ -120,25 +120,28 @@ OpenROAD's ``check_antennas`` and ``signoff`` judge a net from the LEF's antenna
 the metal and gates inside an SRAM, and the kit's antenna deck counts a driver for the whole net, though
 it protects a gate only through the metal that joins them. Each SRAM input therefore gets an
 ``sg13g2_antennanp`` diode beside its pin, and each cell input that an SRAM output drives gets one beside
-its cell (``flow/sram_diodes.tcl``). The global-route stage puts them in before its first route and
-legalizes them, so that its repairs see their load. Each diode records the pin that it serves, and the
-same step runs again after that stage's timing repair and in each ECO round, and adds a diode for each
-pin that a repair has put on a new net. In run 31 the stage added 2,514 diodes before its route and 85
-after its repairs, and the ECO's round 1 added 146. The rows begin 10 um from a macro
-(``MACRO_ROWS_HALO_Y``), and the rows in front of the pins are full by then, so of the diodes at SRAM
-inputs in run 31's final database 1,330 stand within 16 um of their pin, 599 from 16 to 40 um and 273
-further. The diodes cannot go in before the clock tree: the tree builder stops on a diode in a macro's
-clock net (``ODB-0047`` on the diode, then a segmentation fault in its latency balancing). Diodes fixed
-at the floorplan beside the pins, in trial 32, brought global-route overflow at the mouth of channel W
-and an ECO that crashed (``runs/31``).
+its cell (``flow/sram_diodes.tcl``). The global-route stage puts them in after its timing repair, once the
+repair's cells are legalized, and each ECO round does the same after legalizing its own new and resized
+cells. Each diode records the pin that it serves, so a later round adds a diode only for a pin that a
+repair has put on a new net. A diode goes on the free sites nearest its pin within 40 um whose 20 um bin,
+five rows high, is no fuller than the placement's density target (0.62); where there are none, on the
+nearest free sites within 40 um; and where no sites are free within 40 um, at its pin for the detailed
+placer. Sites under a placement blockage are not used. The order and the choice of sites keep the diodes
+off the sites that the repairs need: a repair's cell that finds no free site near it, in a bin that dense
+logic fills, is legalized far from where the repair put it, and the repair's gain is lost (``runs/34``).
+The rows begin 10 um from a macro (``MACRO_ROWS_HALO_Y``). In run 34's final database, of the 2,153 diodes
+at SRAM inputs 600 stand within 16 um of their pin, 1,356 from 16 to 40 um and 197 further. The diodes
+cannot go in before the clock tree: the tree builder stops on a diode in a macro's clock net (``ODB-0047``
+on the diode, then a segmentation fault in its latency balancing). Diodes fixed at the floorplan beside
+the pins, in trial 32, brought global-route overflow at the mouth of channel W and an ECO that crashed
+(``runs/31``).
 
 ``make antenna-strict`` runs a strict copy of the kit's deck, made at run time, on ``6_final.gds``, in
 which a driver or a diode protects a gate only from the metal that joins it: a ratio above 220 fails,
 and one from 200 to 220 is listed and stands. ``make antenna-strict-bad`` shows it failing a gate at
 316.9 and letting one at 210.8 stand, on a GDS that the kit's deck passes. ``make signoff`` runs the
-check beside ``signoff``; it took 10 minutes on run 31's GDS. In run 31 it passed with nine gates from
-200.5 to 202.7, none of them in an SRAM: six in the flip-flop ``u_bist_west.rdata[46]`` and three in the
-buffer ``sram_branch_254``. A new block keeps the diodes and the check.
+check beside ``signoff``; it took 13 minutes on run 34's GDS. In run 34 it passed with no gate over 200.
+A new block keeps the diodes and the check.
 
 After detailed routing, the ECO stage (``flow/eco.tcl``) repairs slack, slew and capacitance on
 parasitics extracted from the routed wires, locks every unchanged cell while the new and resized cells

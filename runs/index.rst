@@ -236,6 +236,33 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
     floorplan, trial
 32  diodes fixed at the        56b7a4b  ECO round 1    -0.898   \-        0.006    \-       \-    \-
     floorplan, trial
+34a run 31's global-route      9408344  global route   -1.316   -45.94    \-       0 / \-   \-    \-
+    stage, probed, trial
+34b 34a without diodes,        9408344  global route   -0.759   -36.65    \-       0 / \-   \-    \-
+    trial
+34c 34a without the diodes     trial    global route   -1.424   -66.29    \-       \-       \-    \-
+    after the repairs
+34d 34a without antenna        trial    global route   -1.374   -47.19    \-       \-       \-    \-
+    repair
+34e 34a with a second timing   trial    global route   -1.257   -232.92   \-       \-       \-    \-
+    repair
+34f diodes on free sites in    trial    global route   -0.997   -24.39    \-       \-       \-    \-
+    bins not full, trial
+34g 34f and 34e, trial         trial    global route   -1.109   -14.59    \-       \-       \-    \-
+34h diodes after the           d39902c  global route   -0.723   -27.87    \-       0 / \-   \-    \-
+    repairs' legalization,
+    trial
+34  diodes after the           d39902c  global route   -0.72    -27.87    \-       0 / \-   \-    \-
+    repairs' legalization
+34  diodes after the           d39902c  detailed route -1.045   \-        -0.034   \-       0     \-
+    repairs' legalization
+34  diodes after the           d39902c  ECO round 1    -0.912   \-        0.047    \-       0     \-
+    repairs' legalization
+34  diodes after the           d39902c  skew step      -0.917   \-        0.008    \-       \-    \-
+    repairs' legalization,
+    not kept
+34  diodes after the           d39902c  sign-off STA   -0.912   -9.00     0.047    \-       \-    \-
+    repairs' legalization
 === ========================== ======== ============== ======== ========= ======== ======== ===== ===========
 
 Records:
@@ -268,4 +295,5 @@ Records:
 - :doc:`29-registered-flags` (run 29 and the trials 29a and 29b)
 - :doc:`30-multiplier-full-run`
 - :doc:`31-sram-diodes` (run 31 and the trial 32)
+- :doc:`34-diodes-after-repairs` (run 34 and the trials 34a to 34h)
 - :doc:`release-1.0`

@@ -23,21 +23,22 @@ with the courtyard between them. The placed layout is in [doc/ccm_placed.png](do
 b1d0592 with 8 threads. `signoff` ended OPEN on setup at slow in `func` (-0.090 ns on 2 endpoints) and
 on the capacitance of one SRAM output (`u_stats.u_wc.u_macro/A_DOUT[52]`, 64.94 fF against 64).
 
-The last full sign-off is run 31 ([runs/31](runs/31-sram-diodes.rst)), `make signoff` from global route
-on, in a tree of commit bb06c14 (placement and clock tree of 16e6e7c, whose inputs bb06c14 does not
-change), with 6 threads. It is the first run with an antenna diode beside each SRAM input and each cell
-input that an SRAM output drives, and with the strict antenna check, which passed (nine gates from 200.5
-to 202.7, none in an SRAM, none over 220). Setup misses at slow in `func` by 1.219 ns on 12 endpoints, ten
-of them inside the statistics multiplier (`u_stats.u_mac.b_op[0]` to `partial`); run 30, before the
-diodes, missed by 0.653 ns on 10. Every other item of the slack, electrical and clock checks passes:
-setup at typical and fast and in `shift`, hold at every corner in both modes (0.045 ns at fast),
-recovery, removal, output setup and hold, pulse width, slew, capacitance, fanout, port buffers, clock pin
-slew and port register skew. [signoff/pending](signoff/pending) names the setup item alone
-(`setup/func/slow_1p08V_125C`), so a miss in any other item fails sign-off. Sign-off ends `SIGNOFF OPEN
-ccm (not signed off): 27 passed; open: slack`. Of the project's post-route scripts only `make
-stage-margins` fails. Run 31's routed layout is [runs/31-routed.png](runs/31-routed.png). Run 33, the
-same flow with 8 threads from a clean clone of ac4c747, gave the same stage figures and the same sign-off
-result.
+The last full sign-off is run 34 ([runs/34](runs/34-diodes-after-repairs.rst)), `make -k signoff
+NUM_CORES=8` from a clean clone of commit d39902c. It has an antenna diode beside each SRAM input and each
+cell input that an SRAM output drives, put in after the repairs' cells are legalized, and the strict
+antenna check passed with no gate over 200. Setup misses at slow in `func` by 0.912 ns on 19 endpoints,
+eleven of them inside the statistics multiplier (`u_stats.u_mac.b_op[1]` to `partial`); run 30, before the
+diodes, missed by 0.653 ns on 10. Slew fails at slow in both modes on seven SRAM byte-mask pins (`A_BM`,
+up to 0.7125 ns against 0.5952 ns), and capacitance at slow on the ECO's buffer `fanout20188` and two SRAM
+outputs of `u_luma.u_bsr` (up to 73.14 fF against 64) and at typical on one of them; run 31 passed every
+electrical item. Every other item of the slack, electrical and clock checks passes: setup at typical and
+fast and in `shift`, hold at every corner in both modes (0.047 ns at fast), recovery, removal, output
+setup and hold, pulse width, fanout, port buffers, clock pin slew and port register skew.
+[signoff/pending](signoff/pending) names the setup item and the six slew and capacitance items, so a miss
+in any other item fails sign-off. The kit's DRC deck in run 34's sign-off had not ended when this was
+written; every other group had, and those passed but for slack and electrical. `make signoff` fails on the
+ECO's round 2 crash (`eco_failed.txt`), and its post-route scripts had not run. Run 34's routed layout is
+[runs/34-routed.png](runs/34-routed.png).
 
 ## Release 1.0
 
@@ -87,7 +88,7 @@ measured come from the first floorplan's [runs/09](runs/09-first-full-pass.rst) 
 | Outline | 2:1, 52% utilization, die at most 2,250,000 um2, core aspect 1.98 to 2.02 | core 2105.76 x 1054.62 um (1.997), die 2,246,893 um2, 52.2% at floorplan | `make check-floorplan`, run 10 |
 | Channel openings | no global-route overflow | runs 25 and 26: no overflow before or after global route's repairs (run 24: 4 markers after them) | runs 25 and 26 |
 | Macro gaps (P3) | no abutment, no marker on a macro boundary | 2 um between every pair; the kit's deck on each pair: 1,288 M2.b at 0 um, 260 NW.b at 0.5 um, none at 1 um | `scripts/macro_gap_drc.py`, [doc/spec.rst](doc/spec.rst) |
-| Routing, antennas, DRC, LVS | clean | run 26: routing and antennas clean, the kit's DRC deck finds no marker (metal density not checked by sign-off), LVS passes; run 31, with the SRAM antenna diodes: the same, and the strict antenna check on the GDS, SRAMs included, passes with nine gates from 200.5 to 202.7 against 200, none in an SRAM and none over 220 | sign-off runs 26 and 31, `make antenna-strict` |
+| Routing, antennas, DRC, LVS | clean | run 26: routing and antennas clean, the kit's DRC deck finds no marker (metal density not checked by sign-off), LVS passes; run 34, with the SRAM antenna diodes: routing and antennas clean, LVS passes, the kit's DRC deck not ended when this was written, and the strict antenna check on the GDS, SRAMs included, passes with no gate over 200 | sign-off runs 26 and 34, `make antenna-strict` |
 | Static IR drop | at most 2% per rail | run 26: 0.07% (0.80 mV) on VSS, 0.04% on VDD | sign-off run 26 |
 | RC correlation | unit R and C within 5%, path delay within 10% | runs 25 and 26 (the same databases before the ECO): every layer within 1.9% of extraction; the 100 worst setup paths at global route against the detailed-routed database: mean +3.27%, largest 11.77%, 3 beyond 10% (fails) | `make rc-correlation`, runs 25 and 26 |
 | Stage margins | drift within each stage's margin | run 26's drift to sign-off (-0.090 ns): setup at slow -1.070 ns from placement (margin 0.76), +0.056 ns from the clock tree and -0.420 ns from global route (margins 0.05), -0.909 ns at fast from the clock tree; hold at fast -0.119 ns from global route (margin 0.05); the drifts include the ECO and its skew step (fails) | `make stage-margins`, run 26 |
@@ -146,8 +147,8 @@ BIST, each reset alone with a transfer in the first cycle after it), the two-fra
 generated flow set-up with its reference ([doc/flow_setup.rst](doc/flow_setup.rst)), the towers floorplan
 with the macro gap from a DRC run of each pair, its floorplan check with four bad cases, grid, scan
 stitching by location with the shift simulation, the designed clock trees with the SRAM clock offset and
-no tree wire round a strip, the flow timed at sign-off's corner capacitance, and in run 31: hold met at
-every corner in both modes, slew, capacitance and fanout, the `clocks` checks (clock pin slew and port
+no tree wire round a strip, the flow timed at sign-off's corner capacitance, and in run 34: hold met at
+every corner in both modes, fanout, the `clocks` checks (clock pin slew and port
 register skew), antennas, the SRAM antenna diodes with the strict antenna check on the GDS
 ([doc/flow_setup.rst](doc/flow_setup.rst)), routing, the kit's DRC deck, LVS, grid and IR, an ECO of up
 to four rounds that hands on its best round, the clock skew step after it, `make rc-correlation`, `make
@@ -155,20 +156,31 @@ clock-ndr`, `make clock-report`, and the hand-off views built by `make handoff` 
 and read back by the tools that use them ([doc/handoff.rst](doc/handoff.rst)). `make routed-timing`
 agrees with sign-off from run 28 on.
 
-Open, each in [signoff/pending](signoff/pending) with its figure (run 31, release 1.0's in
+Open, each in [signoff/pending](signoff/pending) with its figure (run 34, release 1.0's in
 [runs/release-1.0](runs/release-1.0.rst)):
 
-- Setup at slow in `func`, -1.219 ns on 12 endpoints. Ten are `u_stats.u_mac.partial` registers, the
-  worst from `u_stats.u_mac.b_op[0]` through the Booth select and the partial-product adder; the skew step
-  kept their clock, since no delay cell left the paths that they launch met. The other two are the enable
-  of the clock gate `u_ctrl.u_step_gate` (-0.30 ns) and `u_bist_north.rdata[57]` (-0.01 ns). Run 30,
-  before the SRAM antenna diodes, missed by 0.653 ns on 10 endpoints; run 31 was 0.56 ns worse at global
-  route from a placement and tree whose figures are within 0.02 ns of run 30's, no net of its worst path
-  carries a diode, and the cause was not traced.
-- `make stage-margins`: the drift to sign-off from placement (-0.941 ns setup, -0.593 ns hold), from the
-  clock tree (+1.254 ns at slow, -0.860 ns at fast) and from global route (-0.101 ns setup, -0.105 ns
-  hold) is beyond the margins. The clock-tree and global-route margins are also the repair margins, and
-  a trial that raised the clock tree's to 1.0 ns made global route worse.
+- Setup at slow in `func`, -0.912 ns on 19 endpoints, against -0.653 ns on 10 in run 30, before the SRAM antenna
+  diodes. Run 34 is the best figure of three attempts to win back what the diodes cost
+  ([runs/34](runs/34-diodes-after-repairs.rst)). The cause traced: where the multiplier's cells fill their
+  bins, in front of `u_stats.u_gg`, a repair's new cell finds no free site near it and is legalized far
+  from where the repair put it. Global route now puts the diodes in after its repairs' legalization, on
+  free sites in bins no fuller than the density target, and ends at -0.72 ns (run 30: -0.76 ns). The ECO
+  still loses it: its round 1 repaired the multiplier to -0.154 ns on its estimate and read -0.912 ns
+  after its route, and its legalization, with every unchanged cell locked, moved its repair buffers in
+  the multiplier's area by up to 50 um. That is not mended.
+- The ECO's round 2 ended on a segmentation fault in the detailed router's pin access in run 34, and
+  round 1 went on; `eco_failed.txt` fails `make signoff`.
+- Slew at slow in both modes on seven SRAM byte-mask pins, `u_apply.u_cg0.u_macro/A_BM[59]`, `[61]`,
+  `[62]` and `[63]` and `u_luma.u_bsr.u_macro/A_BM[47]`, `[41]` and `[40]` (up to 0.7125 ns against
+  0.5952 ns), on nets that the ECO split with fanout buffers; capacitance at slow on the ECO's buffer
+  `fanout20188` (612.6 fF against 600) and `u_luma.u_bsr.u_macro/A_DOUT[15]` and `A_DOUT[52]` (73.14 and
+  66.14 fF against 64), and at typical on `A_DOUT[15]` (65.83 fF). The ECO's round 1 left them over on its
+  own extraction, its round 2 crashed, and the skew step's database was not kept for a clock pin's slew;
+  run 31 passed every electrical item. The cause was not traced further, and they are not mended.
+- `make stage-margins` (run 31; run 34's had not run): the drift to sign-off from placement (-0.941 ns
+  setup, -0.593 ns hold), from the clock tree (+1.254 ns at slow, -0.860 ns at fast) and from global
+  route (-0.101 ns setup, -0.105 ns hold) is beyond the margins. The clock-tree and global-route margins are also the repair margins,
+  and a trial that raised the clock tree's to 1.0 ns made global route worse.
 - Two mutant survivors that no port shows within the specification: a fetch word dropped only after a line
   shorter than 8 pixels, whose pixels the specification leaves unspecified, and a pixel counter step before
   the first start of frame, whose pixels use the default position either way. From ef63d6f on a third:
