@@ -11,9 +11,9 @@ The cause
 
 Every trial below starts from the clock-tree database of a clean clone of 9408344 built with ``make cts
 NUM_CORES=8`` (synthesis 30 s, floorplan 28 s, placement 397 s, clock tree 214 s). Its placement and tree
-are those of 16e6e7c. Each trial runs a copy of ``flow/global_route.tcl`` with 4 threads, with the
-worst setup slack and total negative slack read after each step (the stage itself reads them only before
-its repairs and at its end). Trial 34a is 9408344's stage; trial 34b is the same stage with both calls of the
+are those of 16e6e7c. Each trial runs a copy of ``flow/global_route.tcl`` with 4 threads, with the worst
+setup slack and total negative slack read after each step (the stage itself reads them only before its
+repairs and at its end). Trial 34a is 9408344's stage; trial 34b is the same stage with both calls of the
 diode step left out, which gives 16e6e7c's figures.
 
 =======================================  =====================  =====================
@@ -42,11 +42,12 @@ mean, largest                   8.8 um, 102.1 um       5.8 um, 46.3 um
 On 34a's worst path after that legalization (``u_stats.u_mac.b_op[1]`` through the Booth select to
 ``partial[41]``), the repair's buffers ``rebuffer18949`` and ``rebuffer18951`` moved 45 and 26 um, and
 five cells of the adder 15 to 22 um. These cells stand at x 370 to 420 um, y 98 to 193 um, in the
-multiplier's cluster in front of ``u_stats.u_gg``. Read in 40 um bins from the stage's final database,
-the bins of that cluster are 85 to 103% full, and the two bins in the rows right in front of the SRAM's
-edge are 16 and 11 points fuller with diodes than without (0.929 against 0.772 at x 400 um, 0.847
-against 0.735 at x 360 um, y 80 um), diodes making up 6.4 points of each. The diodes, in before the first route, had taken the
-free sites there, so the repair's new cells there were legalized far from where the repair put them.
+multiplier's cluster in front of ``u_stats.u_gg``. Read in 40 um bins from the stage's final database, the
+bins of that cluster are 85 to 103% full, and the two bins in the rows right in front of the SRAM's edge
+are 16 and 11 points fuller with diodes than without (0.929 against 0.772 at x 400 um, 0.847 against 0.735
+at x 360 um, y 80 um), diodes making up 6.4 points of each. The diodes, in before the first route, had
+taken the free sites there, so the repair's new cells there were legalized far from where the repair put
+them.
 
 Trials that did not mend it, from the same clock-tree database:
 
@@ -81,17 +82,18 @@ Commit d39902c (trial 34h when run as a global-route trial):
   free sites within 40 um; where no sites are free within 40 um, at its pin for the detailed placer.
   Sites under a placement blockage are not used.
 
-Trial 34h's stage, from the same database: the repairs as in 34b (-0.518 ns at the end of ``repair_timing``),
-then 2,514 diodes (165 left at their pins for the detailed placer), stage report -0.723 ns, TNS -27.87,
-with the worst path again from ``u_stats.u_mac.b_op[1]`` to ``partial[41]``.
+Trial 34h's stage, from the same database: the repairs as in 34b (-0.518 ns at the end of
+``repair_timing``), then 2,514 diodes (165 left at their pins for the detailed placer), stage report
+-0.723 ns, TNS -27.87, with the worst path again from ``u_stats.u_mac.b_op[1]`` to ``partial[41]``.
 
 Run 34
 ------
 
 Run 34 is ``make -k signoff NUM_CORES=8`` in a clean clone of d39902c, started at 08:33 UTC. The stages
 took: synthesis 33 s, floorplan 31 s, placement 391 s, clock tree 205 s, global route 1,274 s, detailed
-route 1,683 s, ECO with its skew step 4,023 s, finish 161 s; sign-off's DRC deck was still running at 12:09 UTC, over an hour after it began. The
-inputs of placement and the clock tree did not change, and their figures are those of runs 31 and 33.
+route 1,683 s, ECO with its skew step 4,023 s, finish 161 s; sign-off's DRC deck was still running at
+12:09 UTC, over an hour after it began. The inputs of placement and the clock tree did not change, and
+their figures are those of runs 31 and 33.
 
 =====================  ======================  ======================  ======================
 Stage                  Run 30 (44b6609)        Run 31 (bb06c14)        Run 34 (d39902c)
@@ -111,16 +113,17 @@ detailed route ended with 0 violations. Its worst path, read by the ECO on its e
 ``u_apply.u_fetch.difference[28]`` at -1.045 ns, which the ECO's first moves took to -0.679 ns, with
 ``u_stats.u_mac.partial[41]`` then the worst.
 
-The global-route stage now ends 0.04 ns better than run 30's, but the block does not get back to run
-30's -0.653 ns. The ECO's round 1 repaired the multiplier to -0.154 ns on its estimate, and its route
-was extracted at -0.912 ns. A copy of the ECO run on run 34's detailed-routed database up to its round
-1 legalization shows that legalization moving 420 new and resized cells by 7,339 um in all (mean 17.5
-um, largest 134.7 um); in the multiplier's area (x 300 to 1,200 um, y 80 to 280 um) 121 cells by 1,181
-um, the repair's ``rebuffer20454``, ``rebuffer20517`` and ``rebuffer20492`` by 50, 43 and 33 um. The
-ECO's diodes come after that legalization, so this is the full bins of the multiplier's cluster with
-every unchanged cell locked, the same mechanism as at global route; no run without diodes was made at
-the ECO to compare. The ECO's round 2 ended on a segmentation fault in the detailed router's pin access
-(``drt::FlexPA::genInstRowPatternPerform``), round 1 went on, and ``eco_failed.txt`` fails ``make
+The global-route stage now ends 0.04 ns better than run 30's, but the block does not get back to run 30's
+-0.653 ns. The ECO's round 1 repaired the multiplier to -0.154 ns on its estimate, and its route was
+extracted at -0.912 ns. A copy of the ECO run on run 34's detailed-routed database up to its round 1
+legalization shows that legalization moving 420 new and resized cells by 7,339 um in all (mean 17.5 um,
+largest 134.7 um); in the multiplier's area (x 300 to 1,200 um, y 80 to 280 um) 121 cells by 1,181 um, the
+repair's ``rebuffer20454``, ``rebuffer20517`` and ``rebuffer20492`` by 50, 43 and 33 um. The ECO's diodes
+come after that legalization, so they are not what moved these cells. The cells stand in the multiplier's
+cluster, whose bins were 85 to 103% full at global route, and every unchanged cell is locked while they
+are legalized; this is taken, by reasoning, to be the same mechanism as at global route. No ECO without
+diodes was run to compare. The ECO's round 2 ended on a segmentation fault in the detailed router's pin
+access (``drt::FlexPA::genInstRowPatternPerform``), round 1 went on, and ``eco_failed.txt`` fails ``make
 signoff``. The skew step ended at -0.917 ns with a clock pin's slew over its limit, so the ECO's database
 stayed.
 
@@ -140,9 +143,10 @@ Sign-off
 Every other group had ended. Electrical failed and slack was open under run 31's pending rows, which name
 only the setup item, and every other group that had ended passed: lock and placement not applicable,
 design, size, structure, crossings, equivalence, placement, bench, antenna, coverage, grid, parasitics,
-gatesim, corners, power, clocks, constraints, exceptions, SDC, macros, routing, mutants, IR, RTL and LVS. The commit that lands this record lists the six slew and capacitance items in ``signoff/pending``
-too; ``signoff run signoff/ccm.toml --only electrical,slack`` on run 34's database with those rows reads
-both groups OPEN.
+gatesim, corners, power, clocks, constraints, exceptions, SDC, macros, routing, mutants, IR, RTL and LVS.
+The commit that lands this record lists the six slew and capacitance items in ``signoff/pending`` too;
+``signoff run signoff/ccm.toml --only electrical,slack`` on run 34's database with those rows reads both
+groups OPEN.
 
 ============================  ==========================================================================
 Check                         Run 34
