@@ -91,9 +91,8 @@ Run 34
 
 Run 34 is ``make -k signoff NUM_CORES=8`` in a clean clone of d39902c, started at 08:33 UTC. The stages
 took: synthesis 33 s, floorplan 31 s, placement 391 s, clock tree 205 s, global route 1,274 s, detailed
-route 1,683 s, ECO with its skew step 4,023 s, finish 161 s; sign-off's DRC deck was still running at
-12:09 UTC, over an hour after it began. The inputs of placement and the clock tree did not change, and
-their figures are those of runs 31 and 33.
+route 1,683 s, ECO with its skew step 4,023 s, finish 161 s, and in sign-off the kit's DRC deck 5,831 s.
+The inputs of placement and the clock tree did not change, and their figures are those of runs 31 and 33.
 
 =====================  ======================  ======================  ======================
 Stage                  Run 30 (44b6609)        Run 31 (bb06c14)        Run 34 (d39902c)
@@ -139,14 +138,11 @@ SRAM output loads      216    100     60        47        79        33
 Sign-off
 --------
 
-``signoff`` in run 34 had not ended when this record was written: the kit's DRC deck was still running.
-Every other group had ended. Electrical failed and slack was open under run 31's pending rows, which name
-only the setup item, and every other group that had ended passed: lock and placement not applicable,
-design, size, structure, crossings, equivalence, placement, bench, antenna, coverage, grid, parasitics,
-gatesim, corners, power, clocks, constraints, exceptions, SDC, macros, routing, mutants, IR, RTL and LVS.
-The commit that lands this record lists the six slew and capacitance items in ``signoff/pending`` too;
-``signoff run signoff/ccm.toml --only electrical,slack`` on run 34's database with those rows reads both
-groups OPEN.
+``signoff`` in run 34 ran with run 31's pending rows, which name only the setup item, and ended ``SIGNOFF
+FAIL ccm (not signed off): 26 passed; failed: electrical; open: slack; not applicable: lock, frozen,
+rebuilt, levels, faults, record``. The kit's DRC deck took 5,831 s. The commit that lands this record
+lists the six slew and capacitance items in ``signoff/pending`` too; ``signoff run signoff/ccm.toml --only
+electrical,slack`` on run 34's database with those rows reads both groups OPEN.
 
 ============================  ==========================================================================
 Check                         Run 34
@@ -163,7 +159,7 @@ capacitance                   at slow in both modes ``fanout20188/X`` 612.6 fF a
                               against 64; at typical ``A_DOUT[15]`` 65.83 fF
 fanout, clocks                pass
 strict antenna check          pass, no gate over 200 (13 minutes, beside sign-off)
-DRC (kit's deck)              not ended when this record was written
+DRC (kit's deck)              pass, no marker (5,831 s)
 ============================  ==========================================================================
 
 The nineteen endpoints, by ``report_checks -format end`` on the final database with sign-off's

@@ -261,7 +261,7 @@ No  Run                        Commit   Stage          WNS (ns) TNS (ns)  Hold  
 34  diodes after the           d39902c  skew step      -0.917   \-        0.008    \-       \-    \-
     repairs' legalization,
     not kept
-34  diodes after the           d39902c  sign-off STA   -0.912   -9.00     0.047    \-       \-    \-
+34  diodes after the           d39902c  sign-off STA   -0.912   -9.00     0.047    \-       0     \-
     repairs' legalization
 === ========================== ======== ============== ======== ========= ======== ======== ===== ===========
 

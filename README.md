@@ -35,10 +35,10 @@ electrical item. Every other item of the slack, electrical and clock checks pass
 fast and in `shift`, hold at every corner in both modes (0.047 ns at fast), recovery, removal, output
 setup and hold, pulse width, fanout, port buffers, clock pin slew and port register skew.
 [signoff/pending](signoff/pending) names the setup item and the six slew and capacitance items, so a miss
-in any other item fails sign-off. The kit's DRC deck in run 34's sign-off had not ended when this was
-written; every other group had, and those passed but for slack and electrical. `make signoff` fails on the
-ECO's round 2 crash (`eco_failed.txt`), and its post-route scripts had not run. Run 34's routed layout is
-[runs/34-routed.png](runs/34-routed.png).
+in any other item fails sign-off. Run 34's sign-off, run with run 31's pending rows, ended `SIGNOFF FAIL
+ccm (not signed off): 26 passed; failed: electrical; open: slack`; the kit's DRC deck found no marker.
+`make signoff` fails on the ECO's round 2 crash (`eco_failed.txt`); its post-route scripts had not ended
+when this was written. Run 34's routed layout is [runs/34-routed.png](runs/34-routed.png).
 
 ## Release 1.0
 
@@ -88,7 +88,7 @@ measured come from the first floorplan's [runs/09](runs/09-first-full-pass.rst) 
 | Outline | 2:1, 52% utilization, die at most 2,250,000 um2, core aspect 1.98 to 2.02 | core 2105.76 x 1054.62 um (1.997), die 2,246,893 um2, 52.2% at floorplan | `make check-floorplan`, run 10 |
 | Channel openings | no global-route overflow | runs 25 and 26: no overflow before or after global route's repairs (run 24: 4 markers after them) | runs 25 and 26 |
 | Macro gaps (P3) | no abutment, no marker on a macro boundary | 2 um between every pair; the kit's deck on each pair: 1,288 M2.b at 0 um, 260 NW.b at 0.5 um, none at 1 um | `scripts/macro_gap_drc.py`, [doc/spec.rst](doc/spec.rst) |
-| Routing, antennas, DRC, LVS | clean | run 26: routing and antennas clean, the kit's DRC deck finds no marker (metal density not checked by sign-off), LVS passes; run 34, with the SRAM antenna diodes: routing and antennas clean, LVS passes, the kit's DRC deck not ended when this was written, and the strict antenna check on the GDS, SRAMs included, passes with no gate over 200 | sign-off runs 26 and 34, `make antenna-strict` |
+| Routing, antennas, DRC, LVS | clean | run 26: routing and antennas clean, the kit's DRC deck finds no marker (metal density not checked by sign-off), LVS passes; run 34, with the SRAM antenna diodes: routing and antennas clean, the kit's DRC deck finds no marker, LVS passes, and the strict antenna check on the GDS, SRAMs included, passes with no gate over 200 | sign-off runs 26 and 34, `make antenna-strict` |
 | Static IR drop | at most 2% per rail | run 26: 0.07% (0.80 mV) on VSS, 0.04% on VDD | sign-off run 26 |
 | RC correlation | unit R and C within 5%, path delay within 10% | runs 25 and 26 (the same databases before the ECO): every layer within 1.9% of extraction; the 100 worst setup paths at global route against the detailed-routed database: mean +3.27%, largest 11.77%, 3 beyond 10% (fails) | `make rc-correlation`, runs 25 and 26 |
 | Stage margins | drift within each stage's margin | run 26's drift to sign-off (-0.090 ns): setup at slow -1.070 ns from placement (margin 0.76), +0.056 ns from the clock tree and -0.420 ns from global route (margins 0.05), -0.909 ns at fast from the clock tree; hold at fast -0.119 ns from global route (margin 0.05); the drifts include the ECO and its skew step (fails) | `make stage-margins`, run 26 |
